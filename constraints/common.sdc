@@ -77,6 +77,16 @@ proc interface_delays {desc copy ahb other} {
   port_delays clk $desc {desc_*_valid desc_*_flow desc_*_entropy desc_*_ttl desc_*_tc desc_*_handle} {desc_*_ready}
   port_delays clk $copy {copy_*_ready} {copy_*_valid copy_*_data}
   port_delays hclk $ahb {hresetn hsel haddr htrans hwrite hsize hburst hprot hwdata hready} {hreadyout hrdata hresp}
-  port_delays clk $other {rst_n test_mode scan_en mbist_mode test_b_open scan_ao_in scan_b_in} {scan_ao_out scan_b_out}
+  port_delays clk $other {test_mode scan_en mbist_mode test_b_open scan_ao_in scan_b_in} {scan_ao_out scan_b_out}
   port_delays hclk $other {scan_h_in} {scan_h_out}
+  reset_delays clk $other rst_n
+  reset_delays hclk $ahb hresetn
+}
+
+# The resets are bounded by set_max_delay -ignore_clock_latency, which counts from the clock edge
+# without the tree's latency. Their input delays count from the same edge: from the mean arrival,
+# the tree's latency would be charged once more to a path of one port buffer.
+proc reset_delays {clock budget port} {
+  set_input_delay -clock $clock -max $budget [get_ports $port]
+  set_input_delay -clock $clock -min 0 [get_ports $port]
 }

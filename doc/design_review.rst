@@ -1,12 +1,11 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and
-were given only the requirements and the plan. Each row below is a fault shown
-by a concrete case, the fix taken into the plan and the interface, and the
-bench run or flow run that covers it. Rows R14 to R18 come from a second pass
-over the plan with the same rules. Bench runs are named by their ``+test``
-argument.
+Each row below is a fault in the plan shown by a concrete case, with the fix
+taken into the plan and the interface and the bench run or flow run that covers
+it. Rows R1 to R18 were found in the plan before design work; R19 was found by
+the four-state netlist simulation of the first routed layout (run r6). Bench
+runs are named by their ``+test`` argument.
 
 .. list-table::
    :header-rows: 1
@@ -155,3 +154,13 @@ argument.
      - moderate
      - ``FORCED_DROPS`` is an always-on register, readable while pipe B is off.
      - ``power``: forced turn-off with ``copy_b_ready`` low, count read while off
+   * - R19
+     - A chain ends on whatever flop is nearest its output pin, often one without a
+       reset, so after a functional reset the scan outputs read unknown until the
+       first capture; a board that watches them sees ``x``.
+     - moderate
+     - Every chain leaves through an AND cell that ``test_mode`` opens: the always-on
+       and AHB chains through their own gates, the pipe-B chains through their clamps,
+       whose enable is ``test_mode`` and (clamp register or ``test_b_open``). All scan
+       outputs read 0 while ``test_mode`` is 0.
+     - four-state netlist simulation, short run after reset: no scan output unknown

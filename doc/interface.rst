@@ -126,7 +126,7 @@ Ports
 
 All outputs of pipe B (``desc_b_ready``, ``copy_b_valid``, ``copy_b_data`` and
 ``scan_b_out``) read 0 while pipe B is isolated. ``test_b_open`` must be held low
-whenever VDD_SW is off.
+whenever VDD_SW is off. Every scan output reads 0 while ``test_mode`` is 0.
 
 Descriptor link
 ---------------
@@ -626,7 +626,11 @@ Three sets of chains, one per scan island: the always-on core flops on ``clk``
 ``hclk`` on ``scan_h``. No chain crosses a power domain or a clock. Reset and
 clock-domain synchronizers and the clamp register are not scanned. While
 ``test_mode`` is 1 the clamp register holds its value, so shifting cannot open
-the clamps, and ``test_b_open`` opens only the clamps of ``scan_b_out``.
+the clamps, and ``test_b_open`` opens only the clamps of ``scan_b_out``. Each
+chain leaves through an AND cell that only ``test_mode`` opens, so the scan
+outputs read 0 in functional mode whatever the chains' last flops hold; the
+clamps of ``scan_b_out`` open only with ``test_mode`` and either the clamp
+register or ``test_b_open``.
 
 Where requests meet
 -------------------

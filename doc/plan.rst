@@ -306,7 +306,9 @@ non-scan flop with an asynchronous reset to isolated from the core reset, and
 it loads only while ``test_mode`` is 0, so it is defined from power-on and keeps
 its value through any scan test. The scan-output clamps are also opened by
 ``test_b_open`` while ``test_mode`` is 1, so that pipe B can be tested through its
-own scan ports without the always-on functional logic.
+own scan ports without the always-on functional logic. The scan-output clamps,
+and the AND cells through which the always-on and AHB chains leave, open only
+while ``test_mode`` is 1, so every scan output reads 0 in functional mode.
 
 The sequencer turns pipe B on in three steps: it starts the clock gate and holds
 pipe B in reset for eight cycles with the clamps closed, opens the clamps with

@@ -426,34 +426,25 @@ foreach chain $chains {
     lappend listing "flop $name [incr position] [$inst getName]"
   }
 
-  # Pipe-B chains leave through their clamp, whose data input the RTL ties low.
+  # Every chain leaves through an AND cell, a pipe-B clamp or a scan-output gate,
+  # whose data input the RTL ties low: the chain takes that input's place.
   set out_port [$block findBTerm $out_name]
-  if {$island eq "b"} {
-    set clamp [[scan_driver [$out_port getNet]] getInst]
-    set pin NULL
-    foreach iterm [scan_inputs $clamp] {
-      set driver [scan_driver [$iterm getNet]]
-      if {$driver == "NULL" || ([$driver getObjectType] == $::odb::dbITermObj &&
-                                [llength [scan_inputs [$driver getInst]]] == 0)} {
-        set pin $iterm
-      }
+  set clamp [[scan_driver [$out_port getNet]] getInst]
+  set pin NULL
+  foreach iterm [scan_inputs $clamp] {
+    set driver [scan_driver [$iterm getNet]]
+    if {$driver == "NULL" || ([$driver getObjectType] == $::odb::dbITermObj &&
+                              [llength [scan_inputs [$driver getInst]]] == 0)} {
+      set pin $iterm
     }
-    if {$pin == "NULL"} {
-      error "scan_stitch: the clamp [$clamp getName] on $out_name has no tied input"
-    }
-    set old [$pin getNet]
-    $pin disconnect
-    scan_sweep $old
-    $pin connect $net
-  } else {
-    set old [$out_port getNet]
-    $out_port disconnect
-    if {[$old getName] eq $out_name} {
-      $old rename "net_[string map {[ _ ] _} $out_name]"
-    }
-    scan_sweep $old
-    $out_port connect $net
   }
+  if {$pin == "NULL"} {
+    error "scan_stitch: the gate [$clamp getName] on $out_name has no tied input"
+  }
+  set old [$pin getNet]
+  $pin disconnect
+  scan_sweep $old
+  $pin connect $net
 
   set length [llength $order]
   lappend summary [format "chain %s %s %s %d %d %.1f" $name $in_name $out_name $length $length \

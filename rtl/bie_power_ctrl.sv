@@ -134,7 +134,7 @@ module bie_power_ctrl (
   assign state = {1'b0, current};
   assign b_on = (current == RUN);
   assign b_force = force_req && (current == DRAIN);
-  assign scan_open = clamp_open || (test_mode && test_b_open);
+  assign scan_open = test_mode && (clamp_open || test_b_open);
   assign b_rst_n = rst_n && !b_reset;
 
 endmodule

@@ -327,10 +327,29 @@ module smilax_bie #(
   assign bist_fail[1] = iso_bist_fail;
 
   // SCAN PORTS
-  // Chains are stitched in the layout, so the RTL holds the outputs low.
+  // Chains are stitched in the layout, so the RTL holds the chain tails low. Every chain leaves
+  // through a kit AND cell that only test_mode opens, so that no scan output shows an unreset
+  // flop in functional mode; the pipe-B chains leave through their clamps, opened likewise.
+  logic h_scan_tail;
+
   assign a_scan_tail = '0;
   assign b_scan_tail = '0;
-  assign scan_ao_out = a_scan_tail;
-  assign scan_h_out = 1'b0;
+  assign h_scan_tail = 1'b0;
+
+  for (genvar i = 0; i < SCAN_AO; i++) begin : g_scan_ao
+    bie_iso_and u_clamp (
+      .data    (a_scan_tail[i]),
+      .enable  (test_mode),
+      .data_out(scan_ao_out[i])
+    );
+  end
+
+  for (genvar i = 0; i < 1; i++) begin : g_scan_h
+    bie_iso_and u_clamp (
+      .data    (h_scan_tail),
+      .enable  (test_mode),
+      .data_out(scan_h_out)
+    );
+  end
 
 endmodule

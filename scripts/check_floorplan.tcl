@@ -395,6 +395,35 @@ foreach net_name {VDD VDD_SW VSS} {
 }
 
 # SCAN CHAINS
+# Of a scan-output gate's two inputs, the chain is the one that leads back,
+# through single-input cells, to a scan flop's QN; the other is the enable.
+proc chain_input {inst} {
+  foreach pin [$inst getITerms] {
+    if {![$pin isInputSignal]} {
+      continue
+    }
+    set net [$pin getNet]
+    while {$net ne "NULL" && [$net getFirstOutput] ne "NULL"} {
+      set driver [$net getFirstOutput]
+      set cell [$driver getInst]
+      if {[$cell findITerm SI] ne "NULL" && [[$driver getMTerm] getName] eq "QN"} {
+        return [$pin getNet]
+      }
+      set inputs {}
+      foreach input [$cell getITerms] {
+        if {[$input isInputSignal]} {
+          lappend inputs $input
+        }
+      }
+      if {[llength $inputs] != 1} {
+        break
+      }
+      set net [[lindex $inputs 0] getNet]
+    }
+  }
+  return NULL
+}
+
 # Each chain is traced back from its output port, through buffers, the pipe-B
 # clamp and QN and SI of its flops, to the input port of the same index. It
 # holds at most 500 flops, and all its flops share one supply: VDD_SW for pipe
@@ -436,8 +465,8 @@ foreach bterm [$block getBTerms] {
       set net [[$inst findITerm SI] getNet]
     } elseif {[llength $inputs] == 1} {
       set net [[lindex $inputs 0] getNet]
-    } elseif {[regexp {u_iso_b} [$inst getName]]} {
-      set net [[$inst findITerm A] getNet]
+    } elseif {[regexp {u_iso_b|g_scan_(ao|h)} [$inst getName]]} {
+      set net [chain_input $inst]
     } else {
       break
     }
