@@ -38,7 +38,7 @@ LAYOUT_VIEW_CORNERS = slow fast
 LAYOUT_ECO_PARASITICS ?= build/signoff/eco/parasitics
 
 .PHONY: layout-netlist layout-floorplan layout-place layout-cts layout-grt layout-route layout-final layout-gds \
-  layout-eco layout-views layout layout-def layout-ir layout-report layout-picture \
+  layout-eco layout-views layout layout-def layout-ir layout-report layout-picture layout-picture-routed \
   layout-check layout-check-bad
 
 layout-netlist:
@@ -126,6 +126,13 @@ layout-picture:
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(LAYOUT_RESULTS)/$(LAYOUT_PICTURE_DEF) LAYOUT_PICTURE=$(LAYOUT_WORK)/layout.png \
 	  openroad -no_init -exit flow/picture.tcl
 	convert $(LAYOUT_WORK)/layout.png -resize 800x -colors 32 $(LAYOUT_PICTURE)
+
+# The routed layout: its cells, and its signal and clock wires.
+layout-picture-routed:
+	$(MAKE) layout-picture LAYOUT_PICTURE_DEF=6_final.def LAYOUT_PICTURE=runs/layout_final.png
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(LAYOUT_RESULTS)/6_final.def LAYOUT_PICTURE=$(LAYOUT_WORK)/layout_routed.png \
+	  LAYOUT_PICTURE_VIEW=routing openroad -no_init -exit flow/picture.tcl
+	convert $(LAYOUT_WORK)/layout_routed.png -resize 800x -colors 64 runs/layout_routed.png
 
 layout-check:
 	LAYOUT_DEF=$(LAYOUT_RESULTS)/3_place.def openroad -no_init -exit scripts/check_floorplan.tcl

@@ -106,9 +106,9 @@ netsim-scan-bad:
 
 # LAYOUT TARGETS
 check-targets:
-	LAYOUT_DEF=$(NETSIM_DEF) openroad -no_init -exit scripts/check_targets.tcl
+	LAYOUT_DEF=$(NETSIM_DEF) SYNTH_NETLIST=$(SYNTH_NETLIST) openroad -no_init -exit scripts/check_targets.tcl
 
 check-targets-bad:
-	! LAYOUT_DEF=tests/cases/targets_bad.def openroad -no_init -exit scripts/check_targets.tcl
+	! LAYOUT_DEF=tests/cases/targets_bad.def SYNTH_NETLIST=tests/cases/targets_bad_synth.v openroad -no_init -exit scripts/check_targets.tcl
 
 CLEAN += $(NETSIM_WORK)
