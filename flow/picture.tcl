@@ -13,6 +13,14 @@ read_def $::env(LAYOUT_DEF)
 # cells' own shapes.
 set hidden {Nets/Signal Nets/Clock Nets/Power Nets/Ground Instances/Physical/* Misc/Instances/Names
   Misc/Instances/Pins Layers/M1 Layers/M2 Layers/M3 Layers/M4 Layers/M5 Layers/M6 Layers/M8}
+
+# ROUTING VIEW
+# The signal and clock wires on M2 to M7 over the cells and SRAMs, without the
+# supply nets, fill or the cells' pins.
+if {[info exists ::env(LAYOUT_PICTURE_VIEW)] && $::env(LAYOUT_PICTURE_VIEW) eq "routing"} {
+  set hidden {Nets/Power Nets/Ground Instances/Physical/* Misc/Instances/Names Misc/Instances/Pins
+    Layers/M1 Layers/M8 Layers/M9}
+}
 set options {}
 foreach control $hidden {
   lappend options -display_option [list $control false]

@@ -319,6 +319,70 @@ if {$srams == 0} {
 result "pipe-B region" [expr {[llength $messages] == 0}] \
   [join [concat [list "$srams SRAMs of pipe B on VDD_SW, cells in the fence on VDD_SW"] $messages] "; "]
 
+# CELLS ADDED BY THE LAYOUT
+# Every standard cell that the synthesized netlist does not name was added by
+# the flow: scan, port buffers, repair, the clock tree, an ECO, taps, fill. Each
+# is counted by the supply of the region it sits in, and must be on it.
+if {![info exists ::env(SYNTH_NETLIST)] || ![file readable $::env(SYNTH_NETLIST)]} {
+  result "added cells" 0 "no synthesized netlist to compare with (SYNTH_NETLIST)"
+} else {
+  set channel [open $::env(SYNTH_NETLIST)]
+  set synthesized [dict create]
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^\s+[A-Za-z0-9_]+_ASAP7_75t_[RLS]+\s+\\?(\S+)\s*\(} $line -> name]} {
+      dict set synthesized $name 1
+    }
+  }
+  close $channel
+  set fence_region [$block findRegion PIPE_B]
+  set counts [dict create VDD_SW 0 VDD 0 wrong 0]
+  set kinds [dict create]
+  set physical 0
+  set messages {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set name [string map {\\ ""} [$inst getName]]
+    if {[$master isBlock] || [dict exists $synthesized $name]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set in_fence [expr {$fence_region ne "NULL" && [llength [$fence_region getBoundaries]] > 0
+                        && [$box xMin] >= [[lindex [$fence_region getBoundaries] 0] xMin]
+                        && [$box xMax] <= [[lindex [$fence_region getBoundaries] 0] xMax]
+                        && [$box yMin] >= [[lindex [$fence_region getBoundaries] 0] yMin]
+                        && [$box yMax] <= [[lindex [$fence_region getBoundaries] 0] yMax]}]
+    set wanted [expr {$in_fence ? "VDD_SW" : "VDD"}]
+    if {[supply_of $inst] eq $wanted} {
+      dict incr counts $wanted
+    } else {
+      dict incr counts wrong
+      if {[llength $messages] < 5} {
+        lappend messages "$name ([$master getName]) is on '[supply_of $inst]', expected $wanted"
+      }
+    }
+    regsub {_ASAP7_75t_[RLS]+$} [$master getName] "" cell
+    regsub {x[0-9p]+(_.*)?$} $cell "" cell
+    if {[regexp {^(TAPCELL|FILLER|DECAP)} $cell]} {
+      incr physical
+    } else {
+      dict incr kinds $cell
+    }
+  }
+  set synth_count [dict size $synthesized]
+  if {$synth_count == 0} {
+    lappend messages "no cell found in $::env(SYNTH_NETLIST)"
+  }
+  set top {}
+  foreach {cell count} [lrange [lsort -stride 2 -index 1 -integer -decreasing $kinds] 0 11] {
+    lappend top "$cell $count"
+  }
+  result "added cells" [expr {[llength $messages] == 0}] \
+    [join [concat [list [format "%d cells added to the %d synthesized: %d in the fence on VDD_SW, %d outside on VDD, %d on the wrong supply; %d taps, fillers and decaps among them; logic cells most added: %s" \
+                          [expr {[dict get $counts VDD_SW] + [dict get $counts VDD] + [dict get $counts wrong]}] \
+                          $synth_count [dict get $counts VDD_SW] [dict get $counts VDD] [dict get $counts wrong] \
+                          $physical [join $top ", "]]] $messages] "; "]
+}
+
 # OTHER FLOORPLAN ITEMS
 set messages [dict get $floorplan_fails other]
 result "floorplan check" [expr {[llength $messages] == 0}] \

@@ -26,8 +26,8 @@ BLOCKAGES 1 ;
 - LAYER M7 RECT ( 10000 0 ) ( 12000 40176 ) ;
 END BLOCKAGES
 SPECIALNETS 3 ;
-- VDD ( u_pipe_b.count_q VDD ) ( u_regs.buffer VDD ) ( u_regs.inverter VDD ) + USE POWER ;
-- VDD_SW ( u_iso_b.g_data[0].u_clamp.u_and VDD ) + USE POWER ;
+- VDD ( u_pipe_b.count_q VDD ) ( u_regs.inverter VDD ) + USE POWER ;
+- VDD_SW ( u_iso_b.g_data[0].u_clamp.u_and VDD ) ( u_regs.buffer VDD ) + USE POWER ;
 - VSS ( u_pipe_b.count_q VSS ) ( u_iso_b.g_data[0].u_clamp.u_and VSS ) ( u_regs.buffer VSS ) ( u_regs.inverter VSS ) + USE GROUND ;
 END SPECIALNETS
 NETS 2 ;
