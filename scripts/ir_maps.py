@@ -26,7 +26,8 @@ import numpy as np
 
 PEAK_FACTOR = 1.25      # the requirement's margin over peak power
 LIMIT_PCT = 3.0         # static drop at 1.25 times peak, on each net
-PIXELS_PER_UM = 3
+PIXELS_PER_UM = 3       # the picture's scale
+BIN_UM = 1.0            # each bin shows its worst pin: rows are 0.27 um apart
 
 
 def fail(message):
@@ -129,17 +130,22 @@ def main():
         drops = np.array([voltage if ground else arguments.supply - voltage for _, _, _, voltage in rows])
         xs = np.array([x for _, x, _, _ in rows])
         ys = np.array([y for _, _, y, _ in rows])
-        columns = np.clip(((xs - die[0]) * PIXELS_PER_UM).astype(int), 0, width - 1)
-        lines = np.clip(((ys - die[1]) * PIXELS_PER_UM).astype(int), 0, height - 1)
-        grid = np.full((height, width), -1.0)
-        np.maximum.at(grid, (height - 1 - lines, columns), drops * PEAK_FACTOR)
+        bins_x = int(np.ceil((die[2] - die[0]) / BIN_UM))
+        bins_y = int(np.ceil((die[3] - die[1]) / BIN_UM))
+        columns = np.clip(((xs - die[0]) / BIN_UM).astype(int), 0, bins_x - 1)
+        lines = np.clip(((ys - die[1]) / BIN_UM).astype(int), 0, bins_y - 1)
+        bins = np.full((bins_y, bins_x), -1.0)
+        np.maximum.at(bins, (bins_y - 1 - lines, columns), drops * PEAK_FACTOR)
+        scale = int(round(PIXELS_PER_UM * BIN_UM))
+        grid = np.kron(bins, np.ones((scale, scale)))[:height, :width]
+        if grid.shape != (height, width):
+            grid = np.pad(grid, ((0, height - grid.shape[0]), (0, width - grid.shape[1])), constant_values=-1.0)
         image = np.full((height, width, 3), 235, dtype=np.uint8)
         filled = grid >= 0
         image[filled] = colour(grid[filled] / full_scale)
         draw_box(image, die, die, 0)
-        for boxes in regions.values():
-            for box in boxes:
-                draw_box(image, box, die, 255)
+        for box in regions.get("PIPE_B", []):
+            draw_box(image, box, die, (230, 0, 230))
         bar = colour(np.linspace(1, 0, height))[:, None, :].repeat(24, axis=1)
         picture = np.concatenate([image, np.full((height, 12, 3), 255, np.uint8), bar], axis=1)
         raw = out / f"ir_{net}.raw.png"
@@ -156,7 +162,7 @@ def main():
                         "-font", "DejaVu-Sans", "-fill", "black", "-pointsize", "13",
                         "-gravity", "northwest", "-annotate", "+6+4",
                         f"Static drop on {net} at {PEAK_FACTOR} times the workload's power, "
-                        f"worst cell per pixel; fence of pipe B in white",
+                        f"worst pin per um2; fence of pipe B in magenta",
                         "-annotate", "+6+22",
                         f"worst {PEAK_FACTOR * drops[worst] * 1e3:.2f} mV "
                         f"({PEAK_FACTOR * 100 * drops[worst] / arguments.supply:.2f}% of {arguments.supply} V)",
