@@ -432,3 +432,11 @@ against the 815 ps left after uncertainty.
 SLVT cells are at most 32% of the cells. The port registers of all four lanes
 stay within the clock-skew bar of the mean arrival, so the trees of both halves
 are balanced at the east edge.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit d6df5f0. Its layout (run r7) passed the whole
+sign-off in every mode, and its final netlist passed the four-state runs, the
+memory test and the scan shift of every chain. From then on an RTL change needs
+a reason from a report, a review or a failing test, written in its commit.

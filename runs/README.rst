@@ -1,13 +1,15 @@
 Runs
 ====
 
-Each layout run below was taken up to the placed and repaired design (stage
-3_6) with ``make layout``. Timing is at the slow corner (SS) with ideal clocks
-and placement wire estimates, hold at the fast corner. Overflow counts the
-gcell edges of a global route whose use exceeds the capacity left after the
-platform's 25% layer adjustment; none exceeded the full capacity. The design
-is not routed yet, so there is no DRC count. Area is that of the placed
-standard cells (taps left out) and the SRAMs.
+Runs r1 to r5 were taken up to the placed and repaired design (stage 3_6) with
+``make layout``. Their timing is at the slow corner (SS) with ideal clocks and
+placement wire estimates, hold at the fast corner (FF). From r6 on, a run goes
+to GDS and its timing is sign-off's, on extracted parasitics, with TNS over the
+failing endpoints. Overflow counts the gcell edges of a global route whose use
+exceeds the capacity left after the platform's 25% layer adjustment; none
+exceeded the full capacity. DRC counts the router's markers and the deck's in
+judged rules. Area is that of the standard cells (taps, fillers and decaps left
+out) and the SRAMs, with its share of the core.
 
 .. list-table::
    :header-rows: 1
@@ -100,6 +102,32 @@ standard cells (taps left out) and the SRAMs.
      - not routed
      - 27,505 (52.5%)
      - ``layout_r5.rst``
+   * - r6
+     - 39,110
+     - 263.4 x 203.0
+     - GDS, sign-off
+     - -7.5
+     - -9.0
+     - +8.2
+     - 89
+     - 0
+     - 27,518 (52.4%)
+     - ``layout_r6.rst``
+   * - r7
+     - 37,945
+     - 263.4 x 203.0
+     - GDS, signed off
+     - +39.4
+     - 0
+     - +7.5
+     - 79
+     - 0
+     - 27,499 (52.4%)
+     - ``layout_r7.rst``
 
-``layout_outline.rst`` derives the outline and describes the floorplan, and
-``layout.png`` shows the placed design of r5.
+``layout_outline.rst`` derives the outline and describes the floorplan.
+``layout.png`` shows the placed design of the last run, ``layout_final.png`` and
+``layout_routed.png`` the final layout of r7 without and with its wires, and
+``ir_VDD.png``, ``ir_VDD_SW.png`` and ``ir_VSS.png`` its static drop at 1.25
+times peak power. ``signoff.csv`` holds the figures of the last whole sign-off
+run.

@@ -7,62 +7,78 @@ packet's flow, walks its list of nonzero sets and emits one copy per set: the
 lanes, and each lane emits up to one copy per cycle of the 1.19 GHz core clock.
 Pipe B sits on a switched supply, so that line cards without the second port
 can remove it. The block is one flat level, `smilax_bie`, in ASAP7, with ten
-SRAMs and about 39,000 cells at synthesis.
+SRAMs and about 38,000 cells at synthesis.
 
-![Placed design, run r5: pipe B (fenced, VDD_SW) in the west half, pipe A in the east half, M7 bands in red](runs/layout.png)
+![Final layout, run r7: signal and clock wires over pipe B (west, fenced, on VDD_SW) and pipe A (east)](runs/layout_routed.png)
 
-The design is **not signed off**. The first whole sign-off run on the routed
-layout (run r6, commit c2b94c8) misses one item: recovery from ``rst_n`` into the
-core reset synchronizer, -7.5 ps at SS, listed in `signoff/pending` with its
-cause. Every other check of that run passed.
+The design is **signed off**: the whole sign-off run on the routed layout of
+run r7 (layout built at commit d6df5f0, run at commit 3366ee7) ends in SIGNOFF
+PASS in all four modes (func, func_b_off, shift, mbist) at SS, TT and FF. The
+design is one flat level, so timing across a hierarchy does not apply. The RTL
+is frozen at commit d6df5f0 (see below).
 
 ## Targets
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| core clock at SS, 5% OCV | 840 ps | every setup path met after routing, but rst_n recovery -7.5 ps | sign-off, layout r6, c2b94c8 |
-| hold at SS and FF, every mode | no violation | +10.9 ps, +8.2 ps | sign-off, layout r6, c2b94c8 |
-| copies per 1000 cycles, four lanes, line rate | at least 3990 | 4000 | bench `workload`, e3868e6 |
-| descriptor to first copy, idle pipe | at most 8 cycles | 7 | bench `latency`, e3868e6 |
-| SLVT share of cells | at most 32% | 12.3% (placed) | layout r5, e3868e6 |
-| utilization, cells and SRAMs over the core | 52% | 51.9% | layout r5, e3868e6 |
-| outline | about 1.3:1 | 263.4 x 203.0 um die (1.30:1) | layout r5, e3868e6 |
-| static IR drop at peak power | at most 2.4% | 1.18% VDD, 1.03% VDD_SW, 1.15% VSS, placed, activity 0.2 assumed (estimate) | layout r5, e3868e6 |
-| synthesized cells | at most 100,000 | 39,110 | `make synth`, e3868e6 |
-| scan chain length | about 500 flops | 479 (always-on), 480 (pipe B), 113 (AHB) | layout r5, e3868e6 |
-| bench coverage | 90% of lines and branches | 98.8% lines, 98.8% branches | `make function`, ba30023 |
-| bench mutants | 26 of 30, 14 of 20 control | 27 of 30, 18 of 20 | `make function`, ba30023 |
-| four-state simulations of the final netlist | no unknown | functional, shift and power-on runs pass; scan_ao_out unknown after a functional reset (listed miss) | `runs/netsim_final.rst` |
-| memory BIST on the final netlist | pass | pass, both pipes | `runs/netsim_final.rst` |
-| sign-off in every mode | SIGNOFF PASS | one open item (rst_n recovery) | layout r6, c2b94c8 |
+| core clock at SS, 5% OCV | 840 ps | +39.4 ps setup slack, every mode | sign-off, layout r7, d6df5f0 |
+| hold at SS, TT and FF, every mode | no violation | +16.8, +10.7, +7.5 ps | sign-off, layout r7, d6df5f0 |
+| port registers near the mean clock arrival | 42 ps | 8.8 ps at SS | sign-off, layout r7, d6df5f0 |
+| clock slew | 60 ps | 26.7 ps at TT | sign-off, layout r7, d6df5f0 |
+| copies per 1000 cycles, four lanes, line rate | at least 3990 | 4000 | bench `workload`, sign-off, d6df5f0 |
+| descriptor to first copy, idle pipe | at most 8 cycles | 7 | bench `latency`, sign-off, d6df5f0 |
+| SLVT share of cells | at most 32% | 14.4% | `make check-targets`, layout r7, d6df5f0 |
+| utilization, cells and SRAMs over the core | 52% | 52.4% (target check), 52.9% (sign-off) | layout r7, d6df5f0 |
+| outline | about 1.3:1 | 263.4 x 203.0 um die (1.30:1) | layout r7, d6df5f0 |
+| static IR drop at 1.25 times peak power | at most 3% | 1.51% VDD, 1.23% VDD_SW, 1.38% VSS (estimate, SRAM power per macro) | sign-off `ir` x 1.25, layout r7, d6df5f0 |
+| bumps at 50 um, VDD_SW only over pipe B; a third of M7 reserved | as planned | 12 VDD, 8 VDD_SW, 20 VSS bumps; 31.6% of M7 tracks in bands, no wire of ours in them | `make check-targets`, layout r7, d6df5f0 |
+| synthesized cells | at most 100,000 | 37,945 | `make synth`, d6df5f0 |
+| scan chain length | about 500 flops | 479 (always-on), 480 (pipe B), 113 (AHB) | layout r7, d6df5f0 |
+| scan shift through every chain, final netlist | pass | 24 of 24 chains | `make netsim`, layout r7, d6df5f0 |
+| four-state simulations of the final netlist | no unknown | functional, shift, power-on and reset runs pass | `make netsim`, layout r7, d6df5f0 |
+| memory BIST on the final netlist, pipe B powered from reset | pass | pass, both pipes | `make netsim`, layout r7, d6df5f0 |
+| bench coverage | 90% of lines and branches | 98.8% lines, 98.8% branches | sign-off, d6df5f0 |
+| bench mutants | 85% of all, 70% of control | 90% (27 of 30), 90% (18 of 20) | sign-off, d6df5f0 |
+| sign-off in every mode | SIGNOFF PASS | SIGNOFF PASS | layout r7, 3366ee7 |
 
-Figures marked as estimates rest on placement wire estimates and on the SRAMs'
-typical-only timing view.
+Timing of paths through the SRAMs, power and drop rest on the SRAMs'
+typical-only timing views and the specification's power per macro, and are
+estimates. `runs/layout_r7.rst` has the run's record and report excerpts, and
+`runs/signoff.csv` its figures.
 
 ## Status
 
 Closed:
 
 - specification (`doc/plan.rst`, `doc/interface.rst`) and the review table
-  (`doc/design_review.rst`, eighteen findings with the run that covers each);
+  (`doc/design_review.rst`, nineteen findings with the run that covers each);
 - reference model (`model/`) and the self-checking bench (`tb/`), nine runs,
-  all passing, with mutants;
+  all passing, with coverage and mutants;
 - full RTL (`rtl/`), synthesized and proved equal to the RTL;
 - constraints for the four modes (`constraints/`), UPF (`upf/`) and the
   sign-off configuration (`signoff/`);
-- floorplan, power grid, scan insertion and placement (`flow/`), placed timing
-  within the plan's margin.
+- floorplan, power grid, scan, placement, clock trees, routing, fill, GDS, the
+  repair stage on sign-off's parasitics and the hand-off views (`flow/`);
+- the whole sign-off in every mode, the netlist simulations, the scan shift of
+  every chain and our own target checks on the final layout (run r7);
+- drop maps of VDD, VDD_SW and VSS (`runs/ir_*.png`).
 
-Open (each listed with its reason in `signoff/pending`):
+Open:
 
-- rst_n recovery at SS: the reset's input budget counts from the clock
-  arrival while its bound does not (`runs/layout_r6.rst`);
-- scan outputs of the always-on chains are unknown after a functional reset,
-  because nine chains end on data flops without reset (`runs/netsim_final.rst`);
-- IR drop judged at the sign-off workload, not yet at 1.25 times peak; IR maps
-  as pictures;
-- the mutant survivors that the interface lets a bench observe;
-- RTL freeze.
+- five mutant survivors of the sign-off draw (two in the power sequencer and
+  register file, one counter carry, two control mutants), each to be answered by
+  a better bench test;
+- global routing ends with 79 gcell edges one track over the capacity left
+  after the 25% layer adjustment, none over the full capacity; detailed routing
+  is clean.
+
+`signoff/pending` is empty.
+
+## RTL freeze
+
+The RTL is frozen at commit d6df5f0, the commit of the layout that was signed
+off in run r7. From then on an RTL change needs a reason from a report, a
+review or a failing test, written in its commit.
 
 ## Build and test
 
@@ -76,6 +92,12 @@ placed design and the floorplan and scan checks. `.ci/run` calls it.
 
 Other targets: `make synth`, `make layout` (floorplan to placed design, with
 reports, drop analysis, DEF, picture and checks), `make bench`, `make early`.
+`make signoff` rebuilds every result from a clean checkout: synthesis, the
+layout to GDS, the repair on sign-off's parasitics, the hand-off views (GDS,
+LEF, Liberty at each corner, netlist, SPEF, SDC by mode, UPF) in
+`build/views`, the layout pictures, the whole sign-off, the netlist
+simulations, the target check and the drop maps; with
+`SIGNOFF_RECORD=--record` it renews `runs/signoff.csv`.
 `build/` holds every result and can be a link to a larger disk.
 
 ## Tools
