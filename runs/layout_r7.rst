@@ -64,6 +64,14 @@ M6, and every one still has free tracks: the global router keeps a quarter of
 each layer for the detailed router, which then finished with no violation. The
 repair stage found no violation and left the layout as it was.
 
+M6 is the top horizontal layer under the M7 bands and carries pipe B's copies
+across the east half, at 41% use against 11% to 24% on the other layers. A
+trial from r7's tree database, with M6 keeping back 20% in place of 25%, left
+21 edges one track over after repair (at x = 68 um in pipe B's south end and
+x = 235 um by the east pins, where the M6 straps take tracks), with setup +30.7
+and hold +10.0 ps at global route. That does not remove the count, and the
+detailed router already closes r7's edges, so the stock adjustment stays.
+
 The target check (``make check-targets``) counts the cells that the layout
 added to the synthesized netlist by the supply of the region each sits in::
 

@@ -63,14 +63,15 @@ Closed:
   every chain and our own target checks on the final layout (run r7);
 - drop maps of VDD, VDD_SW and VSS (`runs/ir_*.png`).
 
+Global routing leaves no gcell edge short of tracks. 79 edges end one track over
+the quarter of each layer that it keeps back for the detailed router, which then
+finishes with no violation (`runs/layout_r7.rst`).
+
 Open:
 
 - five mutant survivors of the sign-off draw (two in the power sequencer and
   register file, one counter carry, two control mutants), each to be answered by
   a better bench test;
-- global routing ends with 79 gcell edges one track over the capacity left
-  after the 25% layer adjustment, none over the full capacity; detailed routing
-  is clean.
 
 `signoff/pending` is empty.
 
