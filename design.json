@@ -49,7 +49,8 @@
       "+test=reset_ahb",
       "+test=reset_b",
       "+test=power",
-      "+test=mbist"
+      "+test=mbist",
+      "+test=counters"
     ]
   },
   "spec": "doc/interface.rst",

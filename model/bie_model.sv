@@ -485,7 +485,7 @@ package bie_model_pkg;
           end
           'h010: forced_drops = 0;
           'h014: result.error = !mbist || (data[1] && !pipe_b_running);
-          default: result.known = 0;
+          default: result.error = 1;
         endcase
         return result;
       end
@@ -504,7 +504,7 @@ package bie_model_pkg;
           if (decoded.offset == 'h0000) begin
             snapshot_begin(decoded.pipe);
           end else if (decoded.offset != 'h0004) begin
-            result.known = 0;
+            result.error = 1;
           end
         end
         default: result.error = stage(decoded, data);

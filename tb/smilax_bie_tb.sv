@@ -50,6 +50,7 @@ module smilax_bie_tb;
 
   // TEST PINS
   logic        mbist_mode = 1'b0;
+  logic        test_mode = 1'b0;
   logic [SCAN_AO-1:0] scan_ao_out;
   logic [SCAN_B-1:0]  scan_b_out;
   logic        scan_h_out;
@@ -89,7 +90,7 @@ module smilax_bie_tb;
     .rst_n         (rst_n),
     .hclk          (hclk),
     .hresetn       (hresetn),
-    .test_mode     (1'b0),
+    .test_mode     (test_mode),
     .scan_en       (1'b0),
     .mbist_mode    (mbist_mode),
     .test_b_open   (1'b0),
@@ -487,7 +488,7 @@ module smilax_bie_tb;
       end
     end
     if (pipe_b_isolated && (desc_ready[1] !== 1'b0 || copy_valid[1] !== '0 || copy_data[1] !== '0
-                            || scan_b_out !== '0)) begin
+                            || (!test_mode && scan_b_out !== '0))) begin
       fail("pipe B outputs not 0 while pipe B is off");
     end
   endfunction
@@ -1690,22 +1691,26 @@ module smilax_bie_tb;
     ahb_flush();
   endtask
 
-  // Writes to read-only registers may answer either way but change nothing
+  // Writes to read-only registers answer ERROR and change nothing
   task automatic read_only_writes();
     int offsets [$] = '{ID_OFFSET, POWER_STATUS_OFFSET, BIST_STATUS_OFFSET};
 
     foreach (offsets[index]) begin
       void'(host.write(global_address(offsets[index]), $urandom));
     end
-    void'(host.write(pipe_address(0, STATUS_OFFSET), $urandom));
-    for (int index = 0; index < COUNTERS; index++) begin
-      void'(host.write(counter_address(0, index), $urandom));
+    for (int pipe = 0; pipe < 2; pipe++) begin
+      void'(host.write(pipe_address(pipe, STATUS_OFFSET), $urandom));
+      for (int index = 0; index < COUNTERS; index++) begin
+        void'(host.write(counter_address(pipe, index), $urandom));
+      end
     end
     void'(host.read(global_address(ID_OFFSET)));
     void'(host.read(global_address(BIST_STATUS_OFFSET)));
     void'(host.expect_value(global_address(POWER_STATUS_OFFSET), 32'h31));
-    for (int index = 0; index < COUNTERS; index++) begin
-      void'(host.read(counter_address(0, index)));
+    for (int pipe = 0; pipe < 2; pipe++) begin
+      for (int index = 0; index < COUNTERS; index++) begin
+        void'(host.read(counter_address(pipe, index)));
+      end
     end
     ahb_flush();
   endtask
@@ -2155,6 +2160,57 @@ module smilax_bie_tb;
     finish_run();
   endtask
 
+  // With pipe B quiet, desc_b_ready falls in the third cycle of DRAIN and the pipe is idle from then
+  // on, so the next cycle is in DRAIN or STOP, whose clamps are open. test_mode raised there must
+  // hold them open through OFF and the next turn-on.
+  task automatic test_mode_in_stop();
+    int id;
+    int waited;
+
+    cycles(4);
+    if (desc_ready[1] !== 1'b1) begin
+      fail("desc_b_ready low in an enabled, quiet pipe B");
+    end
+
+    // TURN-OFF WATCHED ON THE LINK
+    id = host.push(host.predicted(1'b1, global_address(POWER_CTRL_OFFSET), $urandom & ~32'd3));
+    waited = 0;
+    while (desc_ready[1] === 1'b1 && waited < 500) begin
+      @(posedge clk);
+      #(clk_period * 0.3);
+      waited++;
+    end
+    if (desc_ready[1] === 1'b1) begin
+      fail("desc_b_ready still high after POWER_CTRL.ON was cleared");
+    end
+    @(posedge clk);
+    #(clk_period * 0.3);
+    test_mode = 1'b1;
+    model.pipe_b_stopped();
+    enable_closed[1] = 1;
+    wait_request(id);
+    wait_power_state('{3, 4, 5, 6, 0});
+    flush_pipe(1);
+    model.pipe_b_off();
+
+    // TURN-ON BEHIND THE HELD CLAMPS
+    // Pipe-B transfers answer only through open clamps.
+    power_b_on();
+    enable_pipes(2'b11);
+    waited = 0;
+    while (desc_ready[1] !== 1'b1 && waited < 8) begin
+      @(posedge clk);
+      #(clk_period * 0.3);
+      waited++;
+    end
+    if (desc_ready[1] !== 1'b1) begin
+      fail("desc_b_ready stays low in RUN although test_mode held the clamps of STOP");
+    end
+    @(posedge clk);
+    #(clk_period * 0.3);
+    test_mode = 1'b0;
+  endtask
+
   // POWER RUN
   task automatic run_power();
     int flows [$] = '{0, 1, 2, 3};
@@ -2204,6 +2260,11 @@ module smilax_bie_tb;
     if (accepted_count[1] != taken + 1) begin
       fail($sformatf("held descriptor taken %0d times", accepted_count[1] - taken));
     end
+
+    // TEST MODE FROM STOP
+    test_mode_in_stop();
+    load_small_tables(1);
+    ahb_flush();
 
     // DRAIN HELD BY THE COPY LINKS, THEN FORCED
     start_source(1, flows);
@@ -2269,6 +2330,50 @@ module smilax_bie_tb;
     void'(host.read(global_address(POWER_CTRL_OFFSET)));
     ahb_flush();
     stop_source(1);
+    finish_run();
+  endtask
+
+  // COUNTERS RUN
+  // Empty lists at line rate, with one copy held on every lane, carry ACCEPTED, DROPPED_EMPTY and
+  // both STALLS counters of each pipe into their upper half.
+  localparam int CARRY_DESCRIPTORS = 65600;
+
+  task automatic run_counters();
+    int flows [$] = '{2};
+
+    start_run();
+    power_b_on();
+    for (int pipe = 0; pipe < 2; pipe++) begin
+      host.load_subdomains(pipe);
+      host.load_rows(pipe, 0, 2);
+      host.load_sets(pipe, 0, '{0}, '{0});
+      host.load_sets(pipe, 1, '{1}, '{1});
+      host.load_flow_fields(pipe, 0, 1'b1, 0, 1, host.pick_subdomain());
+      host.load_flow_fields(pipe, 1, 1'b1, 1, 1, host.pick_subdomain());
+      host.load_flow_fields(pipe, 2, 1'b1, 2, 0, host.pick_subdomain());
+    end
+    ahb_flush();
+    enable_pipes(2'b11);
+
+    for (int pipe = 0; pipe < 2; pipe++) begin
+      set_ready(pipe, 0);
+      send(pipe, 0);
+      send(pipe, 1);
+      start_source(pipe, flows, 0, CARRY_DESCRIPTORS);
+    end
+    for (int pipe = 0; pipe < 2; pipe++) begin
+      wait_accepted(pipe, CARRY_DESCRIPTORS + 2, 2 * CARRY_DESCRIPTORS + 1000);
+      set_ready(pipe, 100);
+    end
+    check_quiet_pipe(0);
+    check_quiet_pipe(1);
+
+    for (int pipe = 0; pipe < 2; pipe++) begin
+      if (model.snapshot_low[pipe][DROPPED_EMPTY] < 32'h10000 || model.snapshot_low[pipe][STALLS] < 32'h10000
+          || model.snapshot_low[pipe][STALLS + 1] < 32'h10000) begin
+        fail($sformatf("pipe %0d counters stayed below 65536", pipe));
+      end
+    end
     finish_run();
   endtask
 
@@ -2372,6 +2477,9 @@ module smilax_bie_tb;
     if (test_name == "mbist") begin
       limit = 100000.0;
     end
+    if (test_name == "counters") begin
+      limit = 150000.0;
+    end
     fork
       begin
         #(limit);
@@ -2392,6 +2500,7 @@ module smilax_bie_tb;
       "reset_b": run_reset_b();
       "power": run_power();
       "mbist": run_mbist();
+      "counters": run_counters();
       default: begin
         fail($sformatf("no run named %s", test_name));
         $finish;
