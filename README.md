@@ -12,8 +12,9 @@ SRAMs and about 38,000 cells at synthesis.
 ![Final layout, run r7: signal and clock wires over pipe B (west, fenced, on VDD_SW) and pipe A (east)](runs/layout_routed.png)
 
 The design is **signed off**: the whole sign-off run on the routed layout of
-run r7 (layout built at commit d6df5f0, run at commit 3366ee7) ends in SIGNOFF
-PASS in all four modes (func, func_b_off, shift, mbist) at SS, TT and FF. The
+run r7 (layout built at commit d6df5f0) ends in SIGNOFF PASS in all four modes
+(func, func_b_off, shift, mbist) at SS, TT and FF, at commit 3366ee7 and again
+with the extended bench at commit 9d5fcad. The
 design is one flat level, so timing across a hierarchy does not apply. The RTL
 is frozen at commit d6df5f0 (see below).
 
@@ -25,8 +26,8 @@ is frozen at commit d6df5f0 (see below).
 | hold at SS, TT and FF, every mode | no violation | +16.8, +10.7, +7.5 ps | sign-off, layout r7, d6df5f0 |
 | port registers near the mean clock arrival | 42 ps | 8.8 ps at SS | sign-off, layout r7, d6df5f0 |
 | clock slew | 60 ps | 26.7 ps at TT | sign-off, layout r7, d6df5f0 |
-| copies per 1000 cycles, four lanes, line rate | at least 3990 | 4000 | bench `workload`, sign-off, d6df5f0 |
-| descriptor to first copy, idle pipe | at most 8 cycles | 7 | bench `latency`, sign-off, d6df5f0 |
+| copies per 1000 cycles, four lanes, line rate | at least 3990 | 4000 | bench `workload`, sign-off, 9d5fcad |
+| descriptor to first copy, idle pipe | at most 8 cycles | 7 | bench `latency`, sign-off, 9d5fcad |
 | SLVT share of cells | at most 32% | 14.4% | `make check-targets`, layout r7, d6df5f0 |
 | utilization, cells and SRAMs over the core | 52% | 52.4% (target check), 52.9% (sign-off) | layout r7, d6df5f0 |
 | outline | about 1.3:1 | 263.4 x 203.0 um die (1.30:1) | layout r7, d6df5f0 |
@@ -37,9 +38,9 @@ is frozen at commit d6df5f0 (see below).
 | scan shift through every chain, final netlist | pass | 24 of 24 chains | `make netsim`, layout r7, d6df5f0 |
 | four-state simulations of the final netlist | no unknown | functional, shift, power-on and reset runs pass | `make netsim`, layout r7, d6df5f0 |
 | memory BIST on the final netlist, pipe B powered from reset | pass | pass, both pipes | `make netsim`, layout r7, d6df5f0 |
-| bench coverage | 90% of lines and branches | 98.8% lines, 98.8% branches | sign-off, d6df5f0 |
-| bench mutants | 85% of all, 70% of control | 90% (27 of 30), 90% (18 of 20) | sign-off, d6df5f0 |
-| sign-off in every mode | SIGNOFF PASS | SIGNOFF PASS | layout r7, 3366ee7 |
+| bench coverage | 90% of lines and branches | 99.1% lines, 99.4% branches | sign-off, 9d5fcad |
+| bench mutants | 85% of all, 70% of control | 96.7% (29 of 30), 95% (19 of 20) | sign-off, 9d5fcad |
+| sign-off in every mode | SIGNOFF PASS | SIGNOFF PASS | layout r7, 3366ee7 and 9d5fcad |
 
 Timing of paths through the SRAMs, power and drop rest on the SRAMs'
 typical-only timing views and the specification's power per macro, and are
@@ -52,7 +53,7 @@ Closed:
 
 - specification (`doc/plan.rst`, `doc/interface.rst`) and the review table
   (`doc/design_review.rst`, nineteen findings with the run that covers each);
-- reference model (`model/`) and the self-checking bench (`tb/`), nine runs,
+- reference model (`model/`) and the self-checking bench (`tb/`), ten runs,
   all passing, with coverage and mutants;
 - full RTL (`rtl/`), synthesized and proved equal to the RTL;
 - constraints for the four modes (`constraints/`), UPF (`upf/`) and the
@@ -67,11 +68,16 @@ Global routing leaves no gcell edge short of tracks. 79 edges end one track over
 the quarter of each layer that it keeps back for the detailed router, which then
 finishes with no violation (`runs/layout_r7.rst`).
 
-Open:
+Open, and known weaknesses:
 
-- five mutant survivors of the sign-off draw (two in the power sequencer and
-  register file, one counter carry, two control mutants), each to be answered by
-  a better bench test;
+- two mutant survivors of the sign-off draw stay: one changes a guard in the
+  register file that no port sequence reaches, the other a BIST restart in one
+  exact cycle whose status the interface leaves undefined
+  (`runs/mutants.rst`);
+- a write of `BIST_CTRL` one cycle after the last read of a running test
+  restarts it but shows done and pass, from the cleared fail bits, until the new
+  test ends. The interface now requires software to restart a test only once it
+  is done; the RTL is frozen and unchanged.
 
 `signoff/pending` is empty.
 
