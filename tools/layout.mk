@@ -5,7 +5,7 @@
 LAYOUT_NETLIST ?= build/synth/smilax_bie.v
 LAYOUT_SDC ?= constraints/func.sdc
 LAYOUT_WORK ?= build/layout
-LAYOUT_THREADS ?= 8
+LAYOUT_THREADS ?= 12
 LAYOUT_PICTURE ?= runs/layout.png
 LAYOUT_PICTURE_DEF ?= 3_place.def
 
