@@ -192,6 +192,20 @@ On the netlist written from the final DEF (``make netsim``):
    * - bad cases: an OR cell for a clamp, a stuck SRAM bit
      - each fails as it must
 
+Rebuilt from a clean checkout
+-----------------------------
+
+``make signoff`` in a fresh clone of commit 878d2bc, with an empty ``build/``,
+took 26 minutes and ended with exit 0. Its placed DEF, final DEF and final
+netlist are identical to r7's byte for byte, its whole sign-off run passed with
+all 17 recorded figures matching ``signoff.csv`` (the check ``record``), and its
+netlist runs, scan shift, target check and drop maps gave the figures above.
+Only the GDS, whose header carries a date, and the pictures differ.
+
+The deck draws its windows at random. Besides the whole run's draw, a run of
+``drc`` alone with ``--seed 2`` judged another 114 of the 567 windows and
+passed.
+
 Pictures
 --------
 

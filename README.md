@@ -93,9 +93,11 @@ The test command is:
 
     make ci
 
-It runs the bench, its coverage and its mutants through the sign-off command, synthesis, the
-equivalence check, the floorplan and placement, the early sign-off of the
-placed design and the floorplan and scan checks. `.ci/run` calls it.
+It runs the bench, its coverage and its mutants through the sign-off command,
+synthesis, the equivalence check, the floorplan and placement, the early
+sign-off of the placed design, the floorplan and scan checks, and the bad cases
+of the floorplan check, the target check and the drop maps. `.ci/run` calls it,
+in about ten minutes.
 
 Other targets: `make synth`, `make layout` (floorplan to placed design, with
 reports, drop analysis, DEF, picture and checks), `make bench`, `make early`.
@@ -104,7 +106,8 @@ layout to GDS, the repair on sign-off's parasitics, the hand-off views (GDS,
 LEF, Liberty at each corner, netlist, SPEF, SDC by mode, UPF) in
 `build/views`, the layout pictures, the whole sign-off, the netlist
 simulations, the target check and the drop maps; with
-`SIGNOFF_RECORD=--record` it renews `runs/signoff.csv`.
+`SIGNOFF_RECORD=--record` it renews `runs/signoff.csv`. From a clean checkout
+it takes about 26 minutes on 12 threads and repeats layout r7 exactly.
 `build/` holds every result and can be a link to a larger disk.
 
 ## Tools
