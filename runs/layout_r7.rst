@@ -202,9 +202,11 @@ all 17 recorded figures matching ``signoff.csv`` (the check ``record``), and its
 netlist runs, scan shift, target check and drop maps gave the figures above.
 Only the GDS, whose header carries a date, and the pictures differ.
 
-The deck draws its windows at random. Besides the whole run's draw, a run of
-``drc`` alone with ``--seed 2`` judged another 114 of the 567 windows and
-passed.
+The deck draws its windows at random. Besides the whole run's draw, runs of
+``drc`` alone with ``--seed`` 2, 3, 4 and 5 each judged another 114 of the 567
+windows, and each passed (``signoff run --only drc --seed N``). The draws may
+overlap, so together they cover at least a fifth of the windows and, if drawn
+independently, about two thirds.
 
 Pictures
 --------
