@@ -62,7 +62,7 @@ Ports
      - in
      - 8
      - ``clk``
-     - TTL, copied into the header
+     - TTL, copied into the header; 0 marks an expired descriptor
    * - ``desc_p_tc``
      - in
      - 3
@@ -150,8 +150,13 @@ cycles. A descriptor is taken exactly once.
 Processing
 ----------
 
-The flow index selects a 39-bit flow entry. A packet whose entry has
-``valid`` = 0 is dropped and counted in ``DROPPED_INVALID``. A packet whose
+A descriptor whose TTL is 0 is expired. The pipe takes it with the same
+handshake as any other, makes no copy for it and counts it in ``DROPPED_TTL``,
+whatever its flow entry holds. It is counted in ``ACCEPTED`` too, and in no
+other counter.
+
+For every other descriptor the flow index selects a 39-bit flow entry. A packet
+whose entry has ``valid`` = 0 is dropped and counted in ``DROPPED_INVALID``. A packet whose
 entry is valid with ``count`` = 0 is dropped and counted in ``DROPPED_EMPTY``.
 Otherwise the packet's sets are the ``count`` entries of the set list that
 starts at word ``list``, four to a word in the order entry 0 to entry 3, then
@@ -250,8 +255,27 @@ descriptor link stops when the pipe's four packet slots are in use.
 ``copy_p_ready`` only moves the output queue, so a copy offered in a cycle with
 ready low stays on the port, with the same data, until it is taken.
 
-A dropped packet takes one descriptor handshake and emits nothing. Its slot
-returns three cycles after the handshake.
+A dropped packet, expired ones included, takes one descriptor handshake and
+emits nothing. Its slot returns three cycles after the handshake, and it is
+counted as dropped in that cycle. Expired descriptors therefore cost the copy
+rate nothing beyond their own handshakes, and the first-copy latency of the
+next descriptor is unchanged.
+
+Expired descriptors
+~~~~~~~~~~~~~~~~~~~
+
+An expired descriptor meets the pipe's other events in this order:
+
+- ``SNAPSHOT``: the descriptor is counted in ``ACCEPTED`` in the cycle of its
+  handshake and in ``DROPPED_TTL`` three cycles later. A snapshot taken between
+  the two holds it in ``ACCEPTED`` only, and the next snapshot holds it in both.
+- ``DRAIN``: an expired descriptor taken before the write of ``DRAIN`` is one of
+  the packets that the marker waits for, and it is finished once it is dropped.
+  One taken after the write does not hold the marker.
+- Turn-off of pipe B: an expired descriptor taken in the first two cycles of
+  ``DRAIN`` keeps pipe B busy until it is dropped, like any other. Its counts
+  are then cleared with pipe B's counters when pipe B enters ``STOP``. Pipe A
+  takes and counts expired descriptors while pipe B is off.
 
 AHB-Lite
 --------
@@ -363,6 +387,10 @@ Offsets are within the pipe's block.
      - ``PACKETS_DONE``
      - RO
      - snapshot of packets whose list was walked to the end
+   * - 0x0030
+     - ``DROPPED_TTL``
+     - RO
+     - snapshot of descriptors dropped for TTL 0
    * - 0x0040 + 4k
      - ``COPIES_k``
      - RO

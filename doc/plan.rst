@@ -34,7 +34,7 @@ which gives the ten SRAMs.
    * - flow lookup
      - ``bie_flow_lookup``
      - pipe
-     - 2048x39 read, flow register, drops
+     - 2048x39 read, flow register, drops (expired, invalid, empty)
    * - set-list walker
      - ``bie_set_walker``
      - pipe
@@ -115,7 +115,7 @@ One descriptor through an idle pipe, with cycle 0 the descriptor handshake:
    * - 2
      - flow entry out of the SRAM, captured in the flow register
    * - 3
-     - drop decision; set-list and BIFT addresses from the flow register through the packet queue's bypass
+     - drop decision (TTL 0 from the flow register, ahead of the entry's valid and count); set-list and BIFT addresses from the flow register through the packet queue's bypass
    * - 4
      - set-list word and BIFT word out; at most one set per lane handed to the lanes
    * - 5
