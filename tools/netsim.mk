@@ -111,6 +111,9 @@ netsim-scan-bad:
 # signals: the clamp enable against the consumers of the clamp outputs, and the
 # memory-test status in every cycle after a restart. The bad cases are copies of
 # the RTL with one sed script applied, and each must fail with its own message.
+# The last one moves the clamp enable onto a new net and leaves clamp_open
+# undriven. The design still works, but clamp_change sees no change to judge, so
+# its count of changes must be the run's only failure.
 PROBE_WORK ?= build/probes
 PROBE_BENCH := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 PROBE_RUNS := $(shell python3 -c 'import json; print(" ".join(run.split("=")[1] for run in json.load(open("design.json"))["bench"]["plusargs"]))')
@@ -153,6 +156,12 @@ bench-probes-bad:
 	! ( $(call probe_run,$(PROBE_WORK)/open,power) )
 	grep -m 1 'clamp_change' $(PROBE_WORK)/open/power.log
 	grep -q 'clamp_change: clamp enable 0 to 1 in cycle [0-9]*, copy_b_valid\[0\] can move' $(PROBE_WORK)/open/power.log
+	$(call probe_variant,$(PROBE_WORK)/undriven,rtl/smilax_bie.sv,tests/cases/clamp_open_undriven.sed)
+	! ( $(call probe_run,$(PROBE_WORK)/undriven,power) )
+	grep 'BENCH FAIL' $(PROBE_WORK)/undriven/power.log
+	grep -q 'clamp_change: 0 clamp enable changes seen for [1-9][0-9]* turn-ons and turn-offs' $(PROBE_WORK)/undriven/power.log
+	! grep -q 'clamp_change: clamp enable .* can move' $(PROBE_WORK)/undriven/power.log
+	grep -q '^BENCH FAIL with 1 errors$$' $(PROBE_WORK)/undriven/power.log
 
 # LAYOUT TARGETS
 check-targets:
