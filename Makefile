@@ -68,7 +68,8 @@ ir-maps-cases:
 
 # COMMITTED VIEWS
 # The committed abstract and timing views against the synthesized netlist, whose
-# ports the final netlist keeps, and the same check on an abstract without one pin.
+# ports the final netlist keeps, and the same check on an abstract without one
+# pin and on one with an opening in M3.
 VIEWS_BAD ?= build/views_committed_bad
 
 views-check: $(SYNTH_NETLIST)
@@ -80,6 +81,10 @@ views-check-bad: $(SYNTH_NETLIST)
 	! VIEW_NETLIST=$(SYNTH_NETLIST) VIEW_ABSTRACT=$(VIEWS_BAD)/smilax_bie.lef VIEW_LIBERTY=views/smilax_bie_ss.lib \
 	  $(VIEW_CHECK) > $(VIEWS_BAD)/lef.log
 	grep 'port desc_a_valid (input) is missing' $(VIEWS_BAD)/lef.log
+	sed -f tests/cases/views_lef_m3_opening.sed views/smilax_bie.lef > $(VIEWS_BAD)/smilax_bie_m3_opening.lef
+	! VIEW_NETLIST=$(SYNTH_NETLIST) VIEW_ABSTRACT=$(VIEWS_BAD)/smilax_bie_m3_opening.lef VIEW_LIBERTY=views/smilax_bie_ss.lib \
+	  $(VIEW_CHECK) > $(VIEWS_BAD)/m3_opening.log
+	grep -F 'M3 is open from (120.000, 100.000) to (121.000, 101.000), away from every pin' $(VIEWS_BAD)/m3_opening.log
 
 # PIN MAP
 # The block's pins by edge and bus, the groups, and the bumps with their nets.
