@@ -6,7 +6,8 @@ taken into the plan and the interface and the bench run or flow run that covers
 it. Rows R1 to R18 were found in the plan before design work; R19 was found by
 the four-state netlist simulation of the first routed layout (run r6). Rows R20
 to R23 were found by reading the constraints, records and bench of the signed-off
-layout r7 against the interface. Bench
+layout r7 against the interface. R24 and R25 were found in the review of release
+1.0, and R26 lists the risks of the expired-descriptor change of release 1.1. Bench
 runs are named by their ``+test`` argument.
 
 .. list-table::
@@ -212,3 +213,50 @@ runs are named by their ``+test`` argument.
      - minor
      - The guard is removed.
      - bench runs ``tables``, ``power`` and ``reset_b``; the mutant record
+   * - R24
+     - The abstract obstructed M1 to M6 only where the block has shapes, so a top
+       router could route through the block below M7, where the block's sign-off
+       never saw a foreign wire. The specification gives routes over the block
+       the M7 bands alone.
+     - serious
+     - M1 to M6 are obstructed whole, with an opening at each signal pin on its
+       layer (the pin grown by the layer's wide-metal spacing, out to the die
+       edge).
+     - the views read-back check (``make layout-views-check`` on the built
+       abstract, ``make views-check`` on the committed one), which fails on an
+       abstract with an opening in M3 away from the pins and on one with a pin's
+       opening obstructed
+   * - R25
+     - The count guard of ``clamp_change`` had never been seen to fail alone, so a
+       probe that watches a net that no longer changes would pass the assertion
+       without judging one clamp change.
+     - moderate
+     - A bad case moves the clamp enable onto a new net and leaves the probed
+       ``clamp_open`` undriven. The design still works, and the power run fails
+       only on the guard (0 clamp-enable changes seen for 8 turn-ons and
+       turn-offs).
+     - ``make bench-probes-bad``, which also requires that no per-change message
+       appears and that the guard is the run's only error
+   * - R26
+     - The expired-descriptor change touches the drop decision, the packet-slot
+       return, the in-flight count behind idle and the drain marker, and the
+       register read path. A TTL-0 descriptor that kept its slot would stop the
+       link after four; one left out of the in-flight count would let pipe B turn
+       off under it or clear ``DRAIN`` early; one counted as an invalid or empty
+       drop as well would break the counters' sum.
+     - serious
+     - The TTL test uses the flow register, ahead of the entry's ``valid`` and
+       ``count``, so exactly one of the four outcomes is taken. The drop returns
+       its slot and leaves the in-flight count like the other drops.
+     - bench runs ``workload`` (a quarter of the line-rate traffic of both
+       pipes expired, back to back at times, with the handshake spacing and the
+       live copy rate checked), ``latency`` (expired descriptors ahead of and
+       between packets of one flow, on a never-loaded flow, and at the rate
+       rule), ``backpressure`` (between two packets of one flow behind stopped
+       links, in the cycle of a ``SNAPSHOT`` write, around a ``DRAIN`` write,
+       and passing three held packets), ``power`` (on pipe A while pipe B is
+       off, and up to a turn-off of pipe B), and random expired shares in the
+       sources of the other runs, all counters read against the model; the
+       ``ttl_not_dropped`` case of ``make bench-probes-bad``; the netlist
+       functional run; sign-off's ``equiv`` of the ECO layout against the
+       synthesized changed RTL

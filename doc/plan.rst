@@ -458,3 +458,85 @@ sign-off in every mode, and its final netlist passed the four-state runs, the
 memory test with restarts and the scan shift of every chain. From then on an
 RTL change needs a reason from a report, a review or a failing test, written in
 its commit.
+
+Release 1.1 adds the expired-descriptor drop (Smilax-BIE interface, section
+Processing) by change request. The RTL and benches of release 1.0 stay frozen,
+so that make still rebuilds its layout. The change is a patch,
+``eco/expired_descriptors.patch``, which make applies to a copy of them, and
+release 1.1 has a sign-off configuration of its own
+(``signoff/smilax_bie_eco.toml``) with the same limits, a ``[frozen]`` table and
+its own goals. In the patched RTL the flow lookup compares the TTL in its flow
+register with 0 in cycle 2 and gates its three outcomes with the result, so an
+expired descriptor takes a fourth outcome, ``drop_ttl``, which returns the
+packet slot and leaves the in-flight count like the other drops. The counters
+gain a ninth counter at read index 12 (offset 0x0030), and the table port
+decodes that word as a counter. The change adds 67 registers to each pipe. The
+patch also carries the model, the testbench and the netlist bench of the
+change.
+
+Release 1.1 ECO
+---------------
+
+Release 1.1 is made as a functional ECO on the routed and repaired layout of
+release 1.0 (run r8), so that the chip keeps the block's placement, pins and
+outline and most of its timing. The start is rebuilt from the frozen RTL and is
+checked against r8's placed DEF, final DEF, final netlist and chain list byte
+for byte.
+
+The patch comes from the synthesis of the changed RTL. Both netlists are
+simulated with the same random values on ports, register outputs and macro
+outputs, 65,536 vectors in 16 chunks with biases from 0.02 to 0.98. A register
+or macro input of the start whose values differ from the new netlist's is a
+target, and so is every register that the start lacks. Each target's cone is
+copied from the new netlist down to start nets that carry the same values and
+may take another load (fewer than 12 loads, not a port, a port buffer or a
+clamp, and for an always-on gate not a pipe-B net). Registers keep their RTL
+names, and the old cones' gates left without a load are removed.
+
+Simulation can take a net that differs only on rare inputs for an equal one,
+as it did for the reset of the new counter of pipe A and for the empty-entry
+drop. Each patch is therefore applied to the start's netlist and proved equal
+to the new netlist by the equivalence checker, register by register. The
+registers that differ get cones copied without any reuse in the next round,
+until the proof passes. Sign-off's ``equiv`` check then compares the final
+layout with the same synthesized netlist.
+
+New cells start at the mean place of the cells they connect to and are
+legalized into free sites while every start cell is locked. Pipe-B cells join
+the pipe-B group, so they stay in the fence on VDD_SW. A new register hangs on
+the clock leaf of the nearest register of its own unit (``u_counters`` or
+``u_flow`` of its pipe), at most four new sinks a leaf, so it sits behind the
+same clock gates, and takes scan enable from the same neighbour. It enters its
+domain's chains at the link where it adds the least wire, with no chain above
+500 flops. The new cones are then sized and buffered against the flow's
+constraints with the routed tree while the start's cells are kept as they are,
+except that a start cell on a path that still misses may take another size or
+threshold of the same footprint in place. The touched nets are routed again
+incrementally. The repair stage on sign-off's parasitics follows with the same
+rules, and also restores the hold margin.
+
+Spare cells
+~~~~~~~~~~~
+
+The base layers carry 47 groups of spare cells, so that the next fix can be
+made in metal alone. Each group holds a tie-low cell, a NAND2, a NOR2, two
+inverters, an AOI21, an OAI21, an AO22, a buffer and a scan flop, all at drive
+strength 1 or 2 in RVT, with every input tied to the group's tie cell. The kit
+has no 2-to-1 mux, so a mux is made from the AO22 and an inverter. Groups are
+spread over the logic of each domain in proportion to its cells, 26 always-on
+and 21 pipe-B, the latter inside the fence on VDD_SW. Together they are 470
+cells, 1% of the block's cells, and are kept by dont_touch.
+
+Spare cells are named ``spare_DOMAIN_NN_KIND`` (for example
+``spare_b_07_nand2``), so a metal-only change lists them under
+``frozen.except`` as ``spare_*``. The spare flop's clock, data, scan input and
+scan enable are tied low, so it adds no clock load. To use it, a metal change
+ties its clock pin to the nearest clock leaf of its own domain (for a pipe-B
+flop, a leaf behind the pipe-B clock gate), takes scan enable from the nearest
+scan flop of the domain, and splices its scan input and output into the chain
+link that passes nearest. The groups and their places in layout r9 are listed
+below, generated by ``scripts/spare_groups.py`` from the final DEF.
+
+.. csv-table::
+   :file: ../runs/spare_groups.csv
+   :header-rows: 1

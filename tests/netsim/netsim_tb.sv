@@ -20,7 +20,6 @@ module netsim_tb;
   localparam bit [17:0] DROPPED_INVALID = 18'h0024;
   localparam bit [17:0] DROPPED_EMPTY = 18'h0028;
   localparam bit [17:0] PACKETS_DONE = 18'h002C;
-  localparam bit [17:0] DROPPED_TTL = 18'h0030;
   localparam bit [17:0] COPIES = 18'h0040;
   localparam bit [31:0] ID_VALUE = 32'h5B1E0100 + LANES;
 
@@ -447,12 +446,6 @@ module netsim_tb;
   bit [383:0] expected_copies [LANES][$];
   int         copies_seen [LANES];
 
-  int         sent_accepted;
-  int         sent_expired;
-  int         sent_invalid;
-  int         sent_empty;
-  int         sent_walked;
-
   function automatic void expect_packet(bit [10:0] flow, bit [19:0] entropy, bit [7:0] ttl, bit [2:0] tc,
                                         bit [31:0] handle);
     bit [38:0] entry;
@@ -463,20 +456,9 @@ module netsim_tb;
     int lane;
 
     entry = flows[flow];
-    sent_accepted++;
-    if (ttl == 0) begin
-      sent_expired++;
+    if (!entry[38] || entry[29:22] == 0) begin
       return;
     end
-    if (!entry[38]) begin
-      sent_invalid++;
-      return;
-    end
-    if (entry[29:22] == 0) begin
-      sent_empty++;
-      return;
-    end
-    sent_walked++;
     base_word = bift[entry[21:14]];
     list = entry[37:30];
     for (int index = 0; index < entry[29:22]; index++) begin
@@ -506,10 +488,6 @@ module netsim_tb;
     if (watch_copies) begin
       for (int lane = 0; lane < LANES; lane++) begin
         if (copy_a_valid[lane] === 1'b1 && copy_a_ready[lane] === 1'b1) begin
-          if (copy_a_data[384 * lane + 352 +: 8] === 8'd0) begin
-            fail($sformatf("lane %0d: copy of an expired descriptor, handle %h", lane,
-                           copy_a_data[384 * lane +: 32]));
-          end
           if (expected_copies[lane].size() == 0) begin
             fail($sformatf("lane %0d: unexpected copy %h", lane, copy_a_data[384 * lane +: 384]));
           end else begin
@@ -531,7 +509,7 @@ module netsim_tb;
     copy_a_ready = ($urandom_range(3) != 0) ? '1 : 2'($urandom);
   end
 
-  task automatic send_descriptor(bit [10:0] flow, bit [7:0] ttl);
+  task automatic send_descriptor(bit [10:0] flow);
     int waits = 0;
 
     @(posedge clk);
@@ -539,7 +517,7 @@ module netsim_tb;
     desc_a_valid = 1;
     desc_a_flow = flow;
     desc_a_entropy = 20'($urandom);
-    desc_a_ttl = ttl;
+    desc_a_ttl = 8'($urandom);
     desc_a_tc = 3'($urandom);
     desc_a_handle = $urandom;
     forever begin
@@ -572,20 +550,11 @@ module netsim_tb;
   endtask
 
   // RUNS
-  // Functional traffic on pipe A with pipe B off. Flows 5 and 6 have sets,
-  // flow 7 is invalid and flow 8 is empty. TTL 0 marks an expired descriptor,
-  // and each of the others has a single TTL bit set, so a drop that ignores any
-  // TTL bit loses a packet.
-  typedef struct {
-    int flow;
-    int ttl;
-  } descriptor_t;
-
+  // Functional traffic on pipe A with pipe B off.
   task automatic run_functional();
     bit [15:0] word_10 [4] = '{{8'd0, 8'd1}, {8'd1, 8'd4}, {8'd2, 8'd2}, {8'd3, 8'd5}};
     bit [15:0] word_11 [4] = '{{8'd4, 8'd3}, {8'd7, 8'd6}, {8'd9, 8'd7}, {8'd6, 8'd8}};
-    descriptor_t packets [$] = '{'{6, 0}, '{5, 1}, '{5, 0}, '{5, 2}, '{6, 4}, '{6, 0}, '{7, 0}, '{8, 0},
-                                 '{7, 8}, '{8, 16}, '{8, 0}, '{6, 32}, '{5, 0}, '{5, 0}, '{5, 64}, '{6, 128}};
+    int packets [$] = '{5, 6, 7, 8, 5, 6, 5};
     int waits = 0;
     logic [31:0] status;
     bit error;
@@ -599,7 +568,6 @@ module netsim_tb;
     read_expect(ID, ID_VALUE);
     read_expect(POWER_STATUS, 32'h0);
     read_error(PIPE_B | STATUS);
-    read_expect(PIPE_A | DROPPED_TTL, 32'd0);
 
     load_bift(3, 12'h5A5, 20'hFFFFD);
     load_bift(9, 12'h001, 20'h00100);
@@ -623,15 +591,10 @@ module netsim_tb;
     read_expect(PIPE_ENABLE, 32'h1);
     ahb(1, PIPE_ENABLE, 32'h3, status, error);
     read_expect(PIPE_ENABLE, 32'h1);
-    // Pipe B is offered an expired descriptor too, and must not take it while off.
-    desc_b_valid = 1;
-    desc_b_flow = 11'd5;
-    desc_b_ttl = 8'd0;
     watch_copies = 1;
     foreach (packets[index]) begin
-      send_descriptor(11'(packets[index].flow), 8'(packets[index].ttl));
+      send_descriptor(11'(packets[index]));
     end
-    desc_b_valid = 0;
     while ((expected_copies[0].size() > 0 || expected_copies[1].size() > 0) && waits < 400) begin
       @(posedge clk);
       waits++;
@@ -643,17 +606,15 @@ module netsim_tb;
     repeat (20) @(posedge clk);
 
     write_expect(PIPE_A | SNAPSHOT, 32'h0);
-    read_expect(PIPE_A | ACCEPTED, 32'(sent_accepted));
-    read_expect(PIPE_A | DROPPED_TTL, 32'(sent_expired));
-    read_expect(PIPE_A | DROPPED_INVALID, 32'(sent_invalid));
-    read_expect(PIPE_A | DROPPED_EMPTY, 32'(sent_empty));
-    read_expect(PIPE_A | PACKETS_DONE, 32'(sent_walked));
+    read_expect(PIPE_A | ACCEPTED, 32'd7);
+    read_expect(PIPE_A | DROPPED_INVALID, 32'd1);
+    read_expect(PIPE_A | DROPPED_EMPTY, 32'd1);
+    read_expect(PIPE_A | PACKETS_DONE, 32'd5);
     read_expect(PIPE_A | COPIES, 32'(copies_seen[0]));
     read_expect(PIPE_A | COPIES + 4, 32'(copies_seen[1]));
     read_expect(PIPE_A | STATUS, 32'h1, 32'h1);
     read_expect(FORCED_DROPS, 32'h0);
     read_expect(BIST_STATUS, 32'h0, 32'h4);
-    $display("netsim: %0d descriptors taken, %0d of them expired", sent_accepted, sent_expired);
     $display("netsim: %0d and %0d copies on lanes 0 and 1, %0d control faults, %0d reference faults",
              copies_seen[0], copies_seen[1], control_faults, reference_faults);
   endtask
