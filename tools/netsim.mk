@@ -8,6 +8,8 @@ NETSIM_WORK ?= build/netsim
 NETSIM_SEED ?= 1
 NETSIM_TIMEOUT_S ?= 3600
 NETSIM_THREADS ?= 1
+NETSIM_TB ?= $(if $(filter eco,$(LAYOUT_VARIANT)),$(ECO_SOURCE)/,)tests/netsim/netsim_tb.sv
+NETSIM_SYNTH ?= $(if $(filter eco,$(LAYOUT_VARIANT)),$(SYNTH_ECO_NETLIST),$(SYNTH_NETLIST))
 
 NETSIM_KIT = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 NETSIM_SRAMS = fakeram7_2048x39 fakeram_256x64 fakeram7_256x32 fakeram7_256x256
@@ -38,7 +40,7 @@ $(NETSIM_LISTS) &: $(NETSIM_DEF) $(NETSIM_CHAINS) scripts/netsim_lists.tcl
 	NETSIM_DEF=$(NETSIM_DEF) NETSIM_CHAINS=$(NETSIM_CHAINS) NETSIM_WORK=$(NETSIM_WORK) \
 	  openroad -no_init -exit scripts/netsim_lists.tcl 2>&1 | tee $(NETSIM_WORK)/lists.log | grep '^netsim_lists:'
 
-$(NETSIM_WORK)/files.f: $(NETSIM_LISTS) tests/netsim/netsim_tb.sv
+$(NETSIM_WORK)/files.f: $(NETSIM_LISTS) $(NETSIM_TB)
 	rm -rf $(NETSIM_WORK)/cells
 	mkdir -p $(NETSIM_WORK)/cells
 	for file in $(NETSIM_KIT)/asap7sc7p5t_*.v; do \
@@ -55,7 +57,7 @@ $(NETSIM_WORK)/files.f: $(NETSIM_LISTS) tests/netsim/netsim_tb.sv
 	    printf 'module %s_ASAP7_75t_%s;\nendmodule\n' $$cell $$vt; \
 	  done; \
 	done > $(NETSIM_WORK)/cells/physical.v
-	( echo $(CURDIR)/tests/netsim/netsim_tb.sv; echo $(abspath $(NETSIM_WORK))/smilax_bie.v; \
+	( echo $(abspath $(NETSIM_TB)); echo $(abspath $(NETSIM_WORK))/smilax_bie.v; \
 	  ls $(abspath $(NETSIM_WORK))/cells/*.v; \
 	  for sram in $(NETSIM_SRAMS); do echo $(CURDIR)/macros/$$sram.sv; done ) > $@
 
@@ -113,15 +115,20 @@ netsim-scan-bad:
 # the RTL with one sed script applied, and each must fail with its own message.
 # The last one moves the clamp enable onto a new net and leaves clamp_open
 # undriven. The design still works, but clamp_change sees no change to judge, so
-# its count of changes must be the run's only failure.
+# its count of changes must be the run's only failure. A flow lookup that never
+# finds a descriptor expired must fail the workload run on the copies it makes.
+# The RTL and bench are release 1.1's, from the patched copy.
 PROBE_WORK ?= build/probes
 PROBE_BENCH := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 PROBE_RUNS := $(shell python3 -c 'import json; print(" ".join(run.split("=")[1] for run in json.load(open("design.json"))["bench"]["plusargs"]))')
 PROBE_PERIOD := $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
 
+PROBE_SOURCE ?= $(ECO_SOURCE)
+
 # $(1) folder holding rtl/; writes its file list
 probe_files = ( ls $(CURDIR)/macros/*.sv; for file in $(RTL); do echo $(abspath $(1))/$$file; done; \
-  for file in $(PROBE_BENCH) tb/smilax_bie_probe_tb.sv; do echo $(CURDIR)/$$file; done ) > $(1)/files.f
+  for file in $(PROBE_BENCH); do echo $(abspath $(PROBE_SOURCE))/$$file; done; \
+  echo $(CURDIR)/tb/smilax_bie_probe_tb.sv ) > $(1)/files.f
 
 # $(1) folder, $(2) run; passes on the bench's verdict as its last line
 probe_run = timeout 600 poppy sim -f $(1)/files.f --top smilax_bie_probe_tb --seed 1 --threads 1 --build-threads 1 \
@@ -129,20 +136,20 @@ probe_run = timeout 600 poppy sim -f $(1)/files.f --top smilax_bie_probe_tb --se
   grep -v '^poppy:' $(1)/$(2).log | tail -n 1 | grep -q '^BENCH PASS$$' && ! grep -q 'BENCH FAIL' $(1)/$(2).log
 
 # $(1) folder, $(2) RTL file, $(3) sed script
-probe_variant = rm -rf $(1) && mkdir -p $(1)/rtl && cp rtl/*.sv $(1)/rtl/ && sed -f $(3) $(2) > $(1)/$(2) && \
-  ! cmp -s $(2) $(1)/$(2) && $(call probe_files,$(1))
+probe_variant = rm -rf $(1) && mkdir -p $(1)/rtl && cp $(PROBE_SOURCE)/rtl/*.sv $(1)/rtl/ && \
+  sed -f $(3) $(PROBE_SOURCE)/$(2) > $(1)/$(2) && ! cmp -s $(PROBE_SOURCE)/$(2) $(1)/$(2) && $(call probe_files,$(1))
 
 .PHONY: bench-probes bench-probes-bad
 
-bench-probes:
-	rm -rf $(PROBE_WORK)/good && mkdir -p $(PROBE_WORK)/good/rtl && cp rtl/*.sv $(PROBE_WORK)/good/rtl/
+bench-probes: $(PROBE_SOURCE)/design.json
+	rm -rf $(PROBE_WORK)/good && mkdir -p $(PROBE_WORK)/good/rtl && cp $(PROBE_SOURCE)/rtl/*.sv $(PROBE_WORK)/good/rtl/
 	$(call probe_files,$(PROBE_WORK)/good)
 	status=0; for run in $(PROBE_RUNS); do \
 	  if $(call probe_run,$(PROBE_WORK)/good,$$run); then verdict=passed; else verdict=FAILED; status=1; fi; \
 	  echo "bench-probes: $$run $$verdict; $$(grep -h '^clamp_change:\|^BIST pipe' $(PROBE_WORK)/good/$$run.log | tr '\n' ' ')"; \
 	done; exit $$status
 
-bench-probes-bad:
+bench-probes-bad: $(PROBE_SOURCE)/design.json
 	$(call probe_variant,$(PROBE_WORK)/stale,rtl/bie_mbist.sv,tests/cases/mbist_restart_stale.sed)
 	! ( $(call probe_run,$(PROBE_WORK)/stale,mbist) )
 	grep -m 3 'BENCH FAIL' $(PROBE_WORK)/stale/mbist.log
@@ -162,10 +169,13 @@ bench-probes-bad:
 	grep -q 'clamp_change: 0 clamp enable changes seen for [1-9][0-9]* turn-ons and turn-offs' $(PROBE_WORK)/undriven/power.log
 	! grep -q 'clamp_change: clamp enable .* can move' $(PROBE_WORK)/undriven/power.log
 	grep -q '^BENCH FAIL with 1 errors$$' $(PROBE_WORK)/undriven/power.log
+	$(call probe_variant,$(PROBE_WORK)/expired,rtl/bie_flow_lookup.sv,tests/cases/ttl_not_dropped.sed)
+	! ( $(call probe_run,$(PROBE_WORK)/expired,workload) )
+	grep -m 3 'copy of an expired descriptor (TTL 0) taken' $(PROBE_WORK)/expired/workload.log
 
 # LAYOUT TARGETS
 check-targets:
-	LAYOUT_DEF=$(NETSIM_DEF) SYNTH_NETLIST=$(SYNTH_NETLIST) openroad -no_init -exit scripts/check_targets.tcl
+	LAYOUT_DEF=$(NETSIM_DEF) SYNTH_NETLIST=$(NETSIM_SYNTH) openroad -no_init -exit scripts/check_targets.tcl
 
 check-targets-bad:
 	! LAYOUT_DEF=tests/cases/targets_bad.def SYNTH_NETLIST=tests/cases/targets_bad_synth.v openroad -no_init -exit scripts/check_targets.tcl

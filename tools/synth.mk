@@ -12,7 +12,7 @@ SYNTH_LIBERTY = $(SYNTH_LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
 
 export SYNTH_LIBERTY SYNTH_THREADS
 
-.PHONY: synth eqcheck equivalence
+.PHONY: synth eqcheck equivalence equivalence-eco
 
 synth: $(SYNTH_NETLIST)
 
@@ -23,21 +23,42 @@ $(SYNTH_NETLIST): $(RTL) $(wildcard constraints/*.sdc) tools/synth.mk tools/synt
 	python3 tools/cells_by_unit.py $(SYNTH_DIR)/smilax_bie.json $(SYNTH_DIR)/cells.txt runs/cells_by_unit.csv \
 	  | tee $(SYNTH_DIR)/units.txt
 
+# RELEASE 1.1
+# The changed RTL is a patched copy of the frozen one.
+SYNTH_ECO_DIR = build/synth_eco
+SYNTH_ECO_NETLIST = $(SYNTH_ECO_DIR)/smilax_bie.v
+
+.PHONY: synth-eco
+
+synth-eco: $(SYNTH_ECO_NETLIST)
+
+$(SYNTH_ECO_NETLIST): $(ECO_SOURCE)/design.json $(wildcard constraints/*.sdc) tools/synth.mk tools/synth.tcl tools/cells_by_unit.py
+	rm -rf $(SYNTH_ECO_DIR)
+	mkdir -p $(SYNTH_ECO_DIR)
+	gatesyn tools/synth.tcl $(SYNTH_ECO_DIR) $(ECO_RTL) 2>&1 | tee $(SYNTH_ECO_DIR)/synth.log
+	python3 tools/cells_by_unit.py $(SYNTH_ECO_DIR)/smilax_bie.json $(SYNTH_ECO_DIR)/cells.txt $(SYNTH_ECO_DIR)/cells_by_unit.csv \
+	  | tee $(SYNTH_ECO_DIR)/units.txt
+
 # eqcheck refuses paths through links and inputs in its own folder, so it runs in the real
 # folder with a copy of its inputs one level below.
-EQCHECK_DIR = $(realpath $(dir $(SYNTH_DIR)))/eqcheck
+EQCHECK_DIR ?= $(realpath $(dir $(SYNTH_DIR)))/eqcheck
 EQCHECK_BUDGET_S ?= 3600
 comma = ,
 empty =
 space = $(empty) $(empty)
 
-# The name that the rest of the project uses.
+EQCHECK_SYNTH ?= $(SYNTH_DIR)
+
+# The names that the rest of the project uses.
 equivalence: eqcheck
 
-eqcheck: $(SYNTH_NETLIST)
+equivalence-eco:
+	$(MAKE) eqcheck EQCHECK_SYNTH=$(SYNTH_ECO_DIR) EQCHECK_DIR=$(realpath $(dir $(SYNTH_DIR)))/eqcheck_eco
+
+eqcheck: $(EQCHECK_SYNTH)/smilax_bie.v
 	rm -rf $(EQCHECK_DIR)
 	mkdir -p $(EQCHECK_DIR)/in
-	cp -r $(SYNTH_NETLIST) $(SYNTH_DIR)/reference.v $(SYNTH_DIR)/reference.v.boxes $(SYNTH_DIR)/stages $(EQCHECK_DIR)/in/
+	cp -r $(EQCHECK_SYNTH)/smilax_bie.v $(EQCHECK_SYNTH)/reference.v $(EQCHECK_SYNTH)/reference.v.boxes $(EQCHECK_SYNTH)/stages $(EQCHECK_DIR)/in/
 	printf '%s\n' \
 	  "input_paths:" \
 	  "  - ['in/reference.v', 'in/reference.v.boxes']" \
@@ -58,4 +79,4 @@ eqcheck: $(SYNTH_NETLIST)
 	  "log_file: eqcheck.log" > $(EQCHECK_DIR)/job.yaml
 	cd $(EQCHECK_DIR) && eqcheck --config job.yaml
 
-CLEAN += $(SYNTH_DIR) $(dir $(SYNTH_DIR))eqcheck
+CLEAN += $(SYNTH_DIR) $(SYNTH_ECO_DIR) $(dir $(SYNTH_DIR))eqcheck $(dir $(SYNTH_DIR))eqcheck_eco
