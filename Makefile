@@ -6,9 +6,19 @@ RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.js
 SIGNOFF_CONFIG = signoff/smilax_bie.toml
 CLEAN = build/signoff
 
+# RELEASE 1.1
+# Release 1.0's RTL and benches stay frozen. The change of release 1.1 is a
+# patch that make applies to a copy of them, which has its own design file.
+ECO_SOURCE = build/eco_source
+ECO_CHANGE = eco/expired_descriptors.patch
+ECO_COPIED = $(RTL) $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))') \
+  tests/netsim/netsim_tb.sv
+ECO_RTL = $(addprefix $(ECO_SOURCE)/,$(RTL))
+SIGNOFF_ECO_CONFIG = signoff/smilax_bie_eco.toml
+
 include $(wildcard tools/*.mk)
 
-.PHONY: early bench function signoff signoff-checks ir-maps ir-maps-cases views-check views-check-bad pin-map pin-map-cases \
+.PHONY: early bench function function-1.0 eco-source signoff release-1.0 release-1.0-synth-check release-1.0-place-check signoff-checks spare-groups spare-groups-bad ir-maps ir-maps-cases views-check views-check-bad pin-map pin-map-cases \
   layout-picture-labelled ci clean
 
 # SIGN-OFF
@@ -19,41 +29,95 @@ EARLY ?= $(SYNTH_NETLIST)
 early: $(EARLY)
 	signoff run $(SIGNOFF_CONFIG) --early $(EARLY)
 
-bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench
+bench: $(ECO_SOURCE)/design.json
+	signoff run $(SIGNOFF_ECO_CONFIG) --only lock,design,bench --out build/signoff/bench
 
-# The bench with its coverage and mutants, as CI runs it.
-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
+# The bench of release 1.1 with its coverage and mutants, as CI runs it, and
+# the same for release 1.0.
+function: $(ECO_SOURCE)/design.json
+	signoff run $(SIGNOFF_ECO_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
-# Every result from a clean checkout: synthesis, the layout to GDS, the repair on
-# sign-off's parasitics where hold is under the margin or setup misses, the
-# hand-off views on sign-off's parasitics of the repaired layout, the whole
-# sign-off, the netlist simulations, the layout targets and the drop maps. The
-# own runs go on after a failed sign-off, and the target fails if any failed.
-# SIGNOFF_RECORD=--record writes the run's figures into runs/signoff.csv.
+function-1.0:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function_1.0
+
+$(addprefix $(ECO_SOURCE)/,$(ECO_COPIED)): $(ECO_SOURCE)/design.json ;
+
+# The copy of the RTL and benches with the change applied. The patch must apply
+# exactly, without fuzz.
+eco-source: $(ECO_SOURCE)/design.json
+
+$(ECO_SOURCE)/design.json: $(ECO_COPIED) $(ECO_CHANGE) design.json
+	rm -rf $(ECO_SOURCE)
+	mkdir -p $(ECO_SOURCE)
+	tar cf - $(ECO_COPIED) | tar xf - -C $(ECO_SOURCE)
+	patch -p1 -F 0 -s -d $(ECO_SOURCE) < $(ECO_CHANGE)
+	python3 -c 'import json, sys; design = json.load(open("design.json")); prefix = sys.argv[1] + "/"; \
+	  design["files"] = [prefix + file for file in design["files"]]; \
+	  design["bench"]["files"] = [prefix + file for file in design["bench"]["files"]]; \
+	  design["model"] = prefix + design["model"]; \
+	  json.dump(design, open(prefix + "design.json", "w"), indent=2)' $(ECO_SOURCE)
+
+# Every result from a clean checkout: release 1.0's layout to GDS with its
+# repair on sign-off's parasitics (the ECO's start, checked byte for byte
+# against run r8), the synthesis of the changed RTL, the functional ECO and
+# spare cells on release 1.0's layout, the repair of the ECO on sign-off's
+# parasitics, the hand-off views on sign-off's parasitics of the result, the
+# whole sign-off of release 1.1, the netlist simulations, the layout targets and
+# the drop maps. The own runs go on after a failed sign-off, and the target
+# fails if any failed. SIGNOFF_RECORD=--record writes the run's figures into
+# runs/signoff.csv.
 SIGNOFF_RECORD ?=
 
 signoff:
-	$(MAKE) synth
-	$(MAKE) layout
-	$(MAKE) layout-cts layout-grt layout-route layout-final layout-gds
-	signoff run $(SIGNOFF_CONFIG) --only parasitics --out build/signoff/eco
+	$(MAKE) release-1.0
+	$(MAKE) synth-eco
+	$(MAKE) layout-change
+	signoff run $(SIGNOFF_ECO_CONFIG) --only parasitics --out build/signoff/eco
 	$(MAKE) layout-eco
-	signoff run $(SIGNOFF_CONFIG) --only parasitics --out build/signoff/views
+	signoff run $(SIGNOFF_ECO_CONFIG) --only parasitics --out build/signoff/views
 	$(MAKE) layout-views layout-picture-routed layout-picture-labelled
 	$(MAKE) signoff-checks
 
+# RELEASE 1.0
+# Release 1.0's layout (run r8) from the frozen RTL: placed, routed and repaired
+# as it was released, and equal to r8 byte for byte.
+release-1.0:
+	$(MAKE) synth
+	$(MAKE) layout LAYOUT_VARIANT=base
+	$(MAKE) layout-cts layout-grt layout-route layout-final layout-gds LAYOUT_VARIANT=base
+	signoff run $(SIGNOFF_CONFIG) --only parasitics --out build/signoff/base
+	$(MAKE) layout-eco LAYOUT_VARIANT=base LAYOUT_ECO_PARASITICS=build/signoff/base/parasitics
+	cd $(ECO_START) && sha256sum -c $(CURDIR)/release/1.0/layout.sha256
+
+# The synthesis and the placement of release 1.0 against run r8's, as CI runs them.
+release-1.0-synth-check:
+	cd $(SYNTH_DIR) && sha256sum -c $(CURDIR)/release/1.0/synth.sha256
+
+release-1.0-place-check:
+	cd $(ECO_START) && grep ' 3_place.def$$' $(CURDIR)/release/1.0/layout.sha256 | sha256sum -c
+
 signoff-checks:
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_RECORD) || status=1; \
-	$(MAKE) -k netsim check-targets ir-maps bench-probes || status=1; \
+	signoff run $(SIGNOFF_ECO_CONFIG) $(SIGNOFF_RECORD) || status=1; \
+	$(MAKE) -k netsim check-targets ir-maps bench-probes spare-groups || status=1; \
 	cp runs/ir_VDD.png runs/ir_VDD_SW.png runs/ir_VSS.png $(LAYOUT_VIEWS)/ || status=1; \
 	exit $$status
 
+# SPARE CELLS
+# The spare groups of the final layout by place, for the plan. A group that
+# lacks a kind fails.
+spare-groups:
+	python3 scripts/spare_groups.py $(NETSIM_DEF) runs/spare_groups.csv
+
+spare-groups-bad:
+	mkdir -p build/spare_cases
+	! python3 scripts/spare_groups.py tests/cases/spare_groups_incomplete.def build/spare_cases/spare_groups.csv \
+	  > build/spare_cases/incomplete.log
+	grep -q 'spare_ao_00 lacks inv, inv2, aoi21, oai21, ao22, buf, sdff' build/spare_cases/incomplete.log
+
 # DROP MAPS
 # One picture a supply from sign-off's drop analysis, into runs/.
-IR_FOLDER ?= build/signoff/smilax_bie/ir
+IR_FOLDER ?= build/signoff/smilax_bie_eco/ir
 IR_MAPS ?= runs
 
 ir-maps:

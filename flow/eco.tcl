@@ -39,6 +39,24 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
+# FROZEN CELLS
+# After a functional ECO the start's cells stay as they are, so that only the
+# ECO's own cells are sized and its nets buffered, and no start cell moves.
+set frozen {}
+if {[info exists ::env(ECO_KEEP_CELLS)] && $::env(ECO_KEEP_CELLS) ne ""} {
+  set channel [open $::env(ECO_KEEP_CELLS)]
+  foreach name [split [string trim [read $channel]] \n] {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL" && ![$inst isDoNotTouch] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setDoNotTouch 1
+      $inst setPlacementStatus LOCKED
+      lappend frozen $inst
+    }
+  }
+  close $channel
+  utl::info FLW 973 "eco: [llength $frozen] cells of the start kept as they are"
+}
+
 # REPAIR
 keep_clamps
 global_route -start_incremental
@@ -46,6 +64,19 @@ buffer_bare_ports
 repair_design_helper
 if {[worst_slack -max] < 0} {
   repair_timing -setup -setup_margin 0 -verbose
+}
+
+# Where setup still misses, the start's cells may take another size or threshold
+# of the same footprint in place, locked so that none moves.
+if {[llength $frozen] > 0 && [worst_slack -max] < 0} {
+  foreach inst $frozen {
+    $inst setDoNotTouch 0
+  }
+  repair_timing -setup -setup_margin 0 -match_cell_footprint -skip_cell_moves -skip_buffering \
+    -skip_buffer_removal -skip_pin_swap -skip_gate_cloning -verbose
+  foreach inst $frozen {
+    $inst setDoNotTouch 1
+  }
 }
 if {[worst_slack -min] < $hold_margin} {
   repair_timing -hold -hold_margin $hold_margin -hold_missed_only -skip_cell_moves -verbose
@@ -65,6 +96,10 @@ foreach inst [$block getInsts] {
 assign_pipe_b
 detailed_placement
 foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+foreach inst $frozen {
+  $inst setDoNotTouch 0
   $inst setPlacementStatus PLACED
 }
 connect_supplies

@@ -2,16 +2,17 @@
 set -e
 root=$(cd "$(dirname "$0")/.." && pwd)
 build=${BENCH_BUILD:-/var/cache/smilax/bench}
+design=${BENCH_DESIGN:-design.json}
 mkdir -p "$build"
 cd "$root"
 
 sources=$(python3 -c '
 import json
-design = json.load(open("design.json"))
+design = json.load(open("'"$design"'"))
 print(" ".join(design["files"] + design["bench"]["files"]))')
 runs=$(python3 -c '
 import json
-print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))')
+print("\n".join(json.load(open("'"$design"'"))["bench"]["plusargs"]))')
 period=$(python3 -c '
 import json
 print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
