@@ -13,10 +13,13 @@ LAYOUT_PICTURE_DEF ?= 3_place.def
 # of every lane must stay within 30 ps of the mean arrival.
 LAYOUT_CTS_ARGS ?= -max_skew 25
 
-LAYOUT_RESULTS = $(LAYOUT_WORK)/results/asap7/smilax_bie/base
-LAYOUT_LOGS = $(LAYOUT_WORK)/logs/asap7/smilax_bie/base
+# Release 1.0's layout is built in variant base, and the ECO on it is variant
+# eco, the layout that is signed off.
+LAYOUT_VARIANT ?= eco
+LAYOUT_RESULTS = $(LAYOUT_WORK)/results/asap7/smilax_bie/$(LAYOUT_VARIANT)
+LAYOUT_LOGS = $(LAYOUT_WORK)/logs/asap7/smilax_bie/$(LAYOUT_VARIANT)
 LAYOUT_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(abspath $(LAYOUT_WORK)) \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(abspath $(LAYOUT_WORK)) FLOW_VARIANT=$(LAYOUT_VARIANT) \
   OPENROAD_EXE=$(shell command -v laypnr) NUM_CORES=$(LAYOUT_THREADS) \
   SYNTH_NETLIST_FILES=$(abspath $(LAYOUT_NETLIST)) SDC_FILE=$(abspath $(LAYOUT_SDC)) \
   CTS_ARGS="$(LAYOUT_CTS_ARGS)"
@@ -41,7 +44,7 @@ LAYOUT_VIEW_PARASITICS ?= build/signoff/views/parasitics
 # for the slow corner and FF for the fast one.
 LAYOUT_ECO_PARASITICS ?= build/signoff/eco/parasitics
 
-.PHONY: layout-netlist layout-floorplan layout-place layout-cts layout-grt layout-route layout-final layout-gds \
+.PHONY: layout-change layout-change-patch layout-netlist layout-floorplan layout-place layout-cts layout-grt layout-route layout-final layout-gds \
   layout-eco layout-views layout-views-commit layout-views-check layout-views-check-bad layout layout-def layout-ir layout-report layout-picture layout-picture-routed \
   layout-check layout-check-bad
 
@@ -81,10 +84,73 @@ layout-gds:
 # database, DEF and GDS are then made anew from it.
 layout-eco:
 	$(LAYOUT_ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=7_eco \
-	  ECO_PARASITICS="slow $(abspath $(LAYOUT_ECO_PARASITICS))/SS.spef fast $(abspath $(LAYOUT_ECO_PARASITICS))/FF.spef"
+	  ECO_PARASITICS="slow $(abspath $(LAYOUT_ECO_PARASITICS))/SS.spef fast $(abspath $(LAYOUT_ECO_PARASITICS))/FF.spef" \
+	  ECO_KEEP_CELLS=$(wildcard $(abspath $(LAYOUT_RESULTS))/6_0_start_cells.txt)
 	! grep '^Error' $(LAYOUT_LOGS)/7_eco.log
 	if [ $(LAYOUT_RESULTS)/6_1_fill.odb -nt $(LAYOUT_RESULTS)/6_final.odb ]; then \
 	  $(LAYOUT_ORFS) do-6_report do-gds; fi
+
+# FUNCTIONAL ECO
+# The change is patched into release 1.0's routed and repaired layout: the new
+# synthesis's cones of the changed and new registers, matched against the start
+# by simulation, new registers on the nearest clock leaves of their units and in
+# their domain's chains, and spare cells. No start cell moves.
+ECO_START = $(LAYOUT_WORK)/results/asap7/smilax_bie/base
+ECO_LIBERTY = $(SYNTH_LIBERTY) $(foreach vt,LVT SLVT,$(SYNTH_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+ECO_SPARE_GROUPS ?= 48
+ECO_SPARE_FLOP ?= 1
+
+# Simulation can take a function that differs only on rare inputs for another,
+# so each patch is proved on the netlist level before it is laid out. The
+# registers that eqcheck finds different get cones copied without reuse in the
+# next round.
+ECO_PROOF = $(realpath $(LAYOUT_WORK))/eco_proof
+ECO_ROUNDS ?= 6
+ECO_PATCH_RUN = python3 scripts/eco_patch.py --new $(SYNTH_ECO_NETLIST) --start $(ECO_START)/6_final.v \
+  --start-def $(ECO_START)/6_final.def --liberty $(ECO_LIBERTY) --out $(LAYOUT_RESULTS)/eco_patch.tcl \
+  --exact $(LAYOUT_RESULTS)/eco_exact.txt --netlist $(ECO_PROOF)/in/patched.v
+
+layout-change-patch: $(SYNTH_ECO_NETLIST)
+	mkdir -p $(LAYOUT_RESULTS) $(LAYOUT_LOGS)
+	rm -rf $(ECO_PROOF) && mkdir -p $(ECO_PROOF)/in
+	printf '%s\n' \
+	  "input_paths: ['in/new.v', 'in/patched.v']" \
+	  "verilog_design1_top: 'smilax_bie'" \
+	  "verilog_design2_top: 'smilax_bie'" \
+	  "liberty_files: [$(subst $(space),$(comma) ,$(strip $(ECO_LIBERTY)))]" \
+	  "registers: paired" \
+	  "golden_x: free" \
+	  "clock: [clk, hclk]" \
+	  "control_rule: off" \
+	  "constants: {scan_en: 0, test_mode: 0}" \
+	  "budget_wall_s: $(EQCHECK_BUDGET_S)" \
+	  "threads: $(SYNTH_THREADS)" \
+	  "report_json: report.json" \
+	  "log_file: eqcheck.log" > $(ECO_PROOF)/job.yaml
+	cp $(SYNTH_ECO_NETLIST) $(ECO_PROOF)/in/new.v
+	echo "# registers whose cones are copied without reuse, from the proofs of earlier rounds" \
+	  > $(LAYOUT_RESULTS)/eco_exact.txt
+	for round in $$(seq 1 $(ECO_ROUNDS)); do \
+	  $(ECO_PATCH_RUN) > $(LAYOUT_LOGS)/6_0_patch_$$round.log || exit 1; \
+	  grep -v ' target ' $(LAYOUT_LOGS)/6_0_patch_$$round.log; \
+	  ( cd $(ECO_PROOF) && eqcheck --config job.yaml > round_$$round.log 2>&1 ); status=$$?; \
+	  if [ $$status -eq 0 ]; then echo "eco: patch of round $$round proved equal to the new netlist"; \
+	    cp $(LAYOUT_LOGS)/6_0_patch_$$round.log $(LAYOUT_LOGS)/6_0_patch.log; exit 0; fi; \
+	  [ $$status -eq 1 ] || { echo "eco: eqcheck gave no answer (exit $$status)"; exit 1; }; \
+	  python3 tools/eco_differs.py $(ECO_PROOF)/report.json > $(ECO_PROOF)/differs_$$round.txt || exit 1; \
+	  echo "eco: round $$round: $$(wc -l < $(ECO_PROOF)/differs_$$round.txt) registers differ"; \
+	  cat $(ECO_PROOF)/differs_$$round.txt >> $(LAYOUT_RESULTS)/eco_exact.txt; \
+	done; echo "eco: no patch proved in $(ECO_ROUNDS) rounds"; exit 1
+
+layout-change: layout-change-patch
+	cp -p $(ECO_START)/6_final.odb $(LAYOUT_RESULTS)/6_0_start.odb
+	cp -p $(ECO_START)/6_final.sdc $(LAYOUT_RESULTS)/6_0_start.sdc
+	cp -p $(ECO_START)/6_final.sdc $(LAYOUT_RESULTS)/5_route.sdc
+	$(LAYOUT_ORFS) run RUN_SCRIPT=flow/eco_change.tcl RUN_LOG_NAME_STEM=6_0_change \
+	  ECO_PATCH=$(abspath $(LAYOUT_RESULTS))/eco_patch.tcl ECO_SCAN_CHAINS=$(abspath $(ECO_START))/scan_chains.txt \
+	  ECO_SPARE_GROUPS=$(ECO_SPARE_GROUPS) ECO_SPARE_FLOP=$(ECO_SPARE_FLOP)
+	! grep '^Error' $(LAYOUT_LOGS)/6_0_change.log
+	$(LAYOUT_ORFS) do-6_final.sdc do-6_report do-gds
 
 # HAND-OFF VIEWS
 # Each mode's constraints with the tree, then each corner's timing view in a
@@ -124,7 +190,8 @@ layout-views-commit:
 
 # READ-BACK CHECK
 # The abstract with the kit's technology LEF, and each timing view, must have
-# the final netlist's ports, directions and bus widths.
+# the final netlist's ports, directions and bus widths, and the abstract must
+# block M1 to M6 whole but for an opening at each signal pin.
 VIEW_CHECK_KIT = $(FLOW_HOME)/platforms/asap7/lef
 VIEW_CHECK_LEFS = $(VIEW_CHECK_KIT)/asap7_tech_1x_201209.lef \
   $(foreach vt,R L SL,$(VIEW_CHECK_KIT)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
@@ -136,7 +203,8 @@ layout-views-check:
 	  VIEW_LIBERTY="$(filter %.lib,$(addprefix $(LAYOUT_VIEWS)/,$(LAYOUT_VIEWS_COMMITTED)))" $(VIEW_CHECK)
 
 # The check must fail on an abstract and on a timing view that each lack one
-# pin, and the scan list on a chain with a gap.
+# pin, on an abstract with an opening in M3 and on one with an obstruction in
+# a pin's opening, and the scan list on a chain with a gap.
 LAYOUT_VIEW_CASES ?= build/views_cases
 
 layout-views-check-bad:
@@ -149,6 +217,14 @@ layout-views-check-bad:
 	! VIEW_NETLIST=$(LAYOUT_VIEWS)/smilax_bie.v VIEW_ABSTRACT=$(LAYOUT_VIEWS)/smilax_bie.lef \
 	  VIEW_LIBERTY=$(LAYOUT_VIEW_CASES)/smilax_bie_ss.lib $(VIEW_CHECK) > $(LAYOUT_VIEW_CASES)/lib.log
 	grep 'port hresp (output) is missing' $(LAYOUT_VIEW_CASES)/lib.log
+	sed -f tests/cases/views_lef_m3_opening.sed $(LAYOUT_VIEWS)/smilax_bie.lef > $(LAYOUT_VIEW_CASES)/smilax_bie_m3_opening.lef
+	! VIEW_NETLIST=$(LAYOUT_VIEWS)/smilax_bie.v VIEW_ABSTRACT=$(LAYOUT_VIEW_CASES)/smilax_bie_m3_opening.lef \
+	  VIEW_LIBERTY=$(LAYOUT_VIEWS)/smilax_bie_ss.lib $(VIEW_CHECK) > $(LAYOUT_VIEW_CASES)/m3_opening.log
+	grep -F 'M3 is open from (120.000, 100.000) to (121.000, 101.000), away from every pin' $(LAYOUT_VIEW_CASES)/m3_opening.log
+	sed -f tests/cases/views_lef_pin_obstructed.sed $(LAYOUT_VIEWS)/smilax_bie.lef > $(LAYOUT_VIEW_CASES)/smilax_bie_pin_obstructed.lef
+	! VIEW_NETLIST=$(LAYOUT_VIEWS)/smilax_bie.v VIEW_ABSTRACT=$(LAYOUT_VIEW_CASES)/smilax_bie_pin_obstructed.lef \
+	  VIEW_LIBERTY=$(LAYOUT_VIEWS)/smilax_bie_ss.lib $(VIEW_CHECK) > $(LAYOUT_VIEW_CASES)/pin_obstructed.log
+	grep -F 'the opening of pin clk on M5 is obstructed from (128.000, 0.000) to (128.060, 0.200)' $(LAYOUT_VIEW_CASES)/pin_obstructed.log
 	! python3 scripts/scan_chains.py tests/cases/scan_chains_gap/scan_chains.txt \
 	  tests/cases/scan_chains_gap/netlist.v $(LAYOUT_VIEW_CASES) 2> $(LAYOUT_VIEW_CASES)/scan.log
 	grep 'positions are not 1 to 3' $(LAYOUT_VIEW_CASES)/scan.log
