@@ -189,7 +189,11 @@ Routing over the block
 The block routes on M1 to M7, and M8 and M9 carry only power. Ten vertical
 bands on M7, each 130 tracks (8.32 um) wide every 390 tracks (24.96 um) from
 x = 12.48 um, hold no shape of the block and are open in the abstract for the
-top's routes. They take a third of the M7 tracks (31.6%).
+top's routes. They take a third of the M7 tracks (31.6%). M1 to M6 are closed
+to the top everywhere: the abstract obstructs them whole and opens each layer
+only around the signal pins on it, from the pin out to the die edge, so the
+top's router reaches a pin from outside the block and never crosses it below
+M7.
 
 .. list-table::
    :header-rows: 1
@@ -412,7 +416,7 @@ Views
      - file
    * - GDS, every row filled with filler, decap and tap cells
      - ``smilax_bie.gds``
-   * - abstract, with the M9 supply pins and the M7 bands open
+   * - abstract, with M1 to M6 obstructed but at the signal pins, the M7 bands open and the M9 supply pins
      - ``smilax_bie.lef`` (committed as ``views/smilax_bie.lef``)
    * - timing at SS, TT and FF, each on sign-off's extraction of that corner
      - ``smilax_bie_ss.lib``, ``smilax_bie_tt.lib``, ``smilax_bie_ff.lib`` (committed in ``views/``)

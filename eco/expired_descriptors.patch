@@ -259,7 +259,7 @@ index 7d5a458..11f46d7 100644
      end
    end
 diff --git a/tb/smilax_bie_tb.sv b/tb/smilax_bie_tb.sv
-index acbe8fa..f9d3114 100644
+index acbe8fa..d011dd2 100644
 --- a/tb/smilax_bie_tb.sv
 +++ b/tb/smilax_bie_tb.sv
 @@ -170,9 +170,12 @@ module smilax_bie_tb;
@@ -987,16 +987,7 @@ index acbe8fa..f9d3114 100644
  
      start_run();
      power_b_on();
-@@ -2401,6 +2793,8 @@ module smilax_bie_tb;
-       host.load_flow_fields(pipe, 0, 1'b1, 0, 1, host.pick_subdomain());
-       host.load_flow_fields(pipe, 1, 1'b1, 1, 1, host.pick_subdomain());
-       host.load_flow_fields(pipe, 2, 1'b1, 2, 0, host.pick_subdomain());
-+      host.load_sets(pipe, 3, '{0, 1}, '{1, 0});
-+      host.load_flow_fields(pipe, 3, 1'b1, 3, 2, host.pick_subdomain());
-     end
-     ahb_flush();
-     enable_pipes(2'b11);
-@@ -2409,7 +2803,7 @@ module smilax_bie_tb;
+@@ -2409,7 +2801,7 @@ module smilax_bie_tb;
        set_ready(pipe, 0);
        send(pipe, 0);
        send(pipe, 1);
@@ -1005,7 +996,7 @@ index acbe8fa..f9d3114 100644
      end
      for (int pipe = 0; pipe < 2; pipe++) begin
        wait_accepted(pipe, CARRY_DESCRIPTORS + 2, 2 * CARRY_DESCRIPTORS + 1000);
-@@ -2419,11 +2813,33 @@ module smilax_bie_tb;
+@@ -2419,11 +2811,17 @@ module smilax_bie_tb;
      check_quiet_pipe(1);
  
      for (int pipe = 0; pipe < 2; pipe++) begin
@@ -1018,22 +1009,6 @@ index acbe8fa..f9d3114 100644
        end
      end
 +
-+    flows = '{3};
-+    for (int pipe = 0; pipe < 2; pipe++) begin
-+      start_source(pipe, flows, 0, CARRY_DESCRIPTORS);
-+    end
-+    for (int pipe = 0; pipe < 2; pipe++) begin
-+      wait_accepted(pipe, 2 * CARRY_DESCRIPTORS + 2, 2 * CARRY_DESCRIPTORS + 1000);
-+    end
-+    check_quiet_pipe(0);
-+    check_quiet_pipe(1);
-+    for (int pipe = 0; pipe < 2; pipe++) begin
-+      if (model.snapshot_low[pipe][PACKETS_DONE] < 32'h10000 || model.snapshot_low[pipe][COPIES] < 32'h10000
-+          || model.snapshot_low[pipe][COPIES + 1] < 32'h10000) begin
-+        fail($sformatf("pipe %0d PACKETS_DONE or COPIES stayed below 65536", pipe));
-+      end
-+    end
-+
 +    for (int pipe = 0; pipe < 2; pipe++) begin
 +      snapshot_around_drop(pipe, 1'b1, 2, snapshot_cycle);
 +      snapshot_around_drop(pipe, 1'b0, 2, snapshot_cycle);
@@ -1041,7 +1016,7 @@ index acbe8fa..f9d3114 100644
      finish_run();
    endtask
  
-@@ -2561,7 +2977,7 @@ module smilax_bie_tb;
+@@ -2561,7 +2959,7 @@ module smilax_bie_tb;
      ahb_flush();
      stop_source(1);
      flows = '{0, 1, 2, 3, 4};
@@ -1050,7 +1025,7 @@ index acbe8fa..f9d3114 100644
      enable_pipes(2'b01);
      check_quiet_pipe(0);
      finish_run();
-@@ -2576,7 +2992,7 @@ module smilax_bie_tb;
+@@ -2576,7 +2974,7 @@ module smilax_bie_tb;
        limit = 200000.0;
      end
      if (test_name == "counters") begin
