@@ -8,9 +8,10 @@ on VDD stands just east of the fence. These notes give what the chip's owner
 needs to place, clock, power and test the block. Ports, registers and their
 behaviour are in Smilax-BIE interface.
 
-Every figure below is from layout r8, built from the RTL frozen at commit
-d7ebd1c and signed off in every mode at commit 544ebf0, unless another run is
-named.
+Every figure below is from layout r9, release 1.1's functional ECO on layout
+r8 (release 1.0), signed off in every mode from a fresh clone of commit
+759fc85, unless another run is named. The ECO kept r8's pins, pin order and
+outline, so the pin and bump tables hold for both releases.
 
 .. image:: ../runs/layout_labelled.png
    :width: 800
@@ -25,7 +26,7 @@ and M6, each layer on its own tracks, so the step between neighbours varies
 around 0.096 um and each layer repeats every 0.192 um. The south pins are on M5
 at 0.480 um. Every pin is 0.4 um deep from the die edge.
 
-.. list-table:: Pin groups of layout r8's abstract (``scripts/pin_map.py --summary``)
+.. list-table:: Pin groups of layout r9's abstract (``scripts/pin_map.py --summary``)
    :header-rows: 1
 
    * - edge
@@ -149,7 +150,7 @@ clocked at the same time as the block's own. The top must therefore deliver
 ``clk`` and ``hclk`` to the block's pins early by the block's insertion delay,
 the mean clock arrival at its registers:
 
-.. list-table:: Mean clock arrival at the block's registers, sign-off of layout r8
+.. list-table:: Mean clock arrival at the block's registers, sign-off of layout r9
    :header-rows: 1
 
    * - clock
@@ -157,16 +158,16 @@ the mean clock arrival at its registers:
      - TT
      - FF
    * - ``clk``
-     - 375.0 ps
-     - 268.2 ps
-     - 206.7 ps
+     - 375.9 ps
+     - 268.8 ps
+     - 207.2 ps
    * - ``hclk``
      - 111.1 ps
      - 75.9 ps
      - 56.1 ps
 
 The arrival is midway between early and late, with the 5% derate, and leaves
-out the SRAMs' clock pins. The port registers lie within 13.7 ps of the mean at
+out the SRAMs' clock pins. The port registers lie within 14.5 ps of the mean at
 SS. The SDC views name as reference the register nearest the mean
 (``u_pipe_a.g_lane[0].u_lane.output_header[0][14]$_DFFE_PP_/CLK`` for ``clk``),
 and the Liberty views carry the tree as ``min_clock_tree_path`` and
@@ -234,7 +235,7 @@ VSS bumps on the same grid offset by 25 um both ways. A power bump over the
 fence feeds VDD_SW, every other one VDD. The VSS rows and columns run along the
 fence's north and east edges, so no power bump straddles the fence.
 
-.. list-table:: Bump centres of layout r8's abstract (``scripts/pin_map.py --bumps``)
+.. list-table:: Bump centres of layout r9's abstract (``scripts/pin_map.py --bumps``)
    :header-rows: 1
 
    * - y (um)
@@ -257,7 +258,7 @@ centres.
 The block takes 2.4% of the supply as static drop from its bumps to its cells
 at peak power, and 3% at 1.25 times peak. The package and the chip's own grid
 above the bumps come on top of that share. Sign-off's drop analysis of layout
-r8 on its peak workload (both pipes at line rate, every lane emitting) gives:
+r9 on its peak workload (both pipes at line rate, every lane emitting) gives:
 
 .. list-table::
    :header-rows: 1
@@ -267,15 +268,15 @@ r8 on its peak workload (both pipes at line rate, every lane emitting) gives:
      - at 1.25 times peak
    * - VDD
      - 1.21%
-     - 1.51% (10.55 mV)
+     - 1.51% (10.60 mV)
    * - VDD_SW
      - 0.98%
-     - 1.22% (8.54 mV)
+     - 1.23% (8.61 mV)
    * - VSS
-     - 1.11%
-     - 1.39% (9.70 mV)
+     - 1.12%
+     - 1.40% (9.79 mV)
 
-The block draws 128.2 mW at TT on that workload, 101.2 mW of it in the SRAMs.
+The block draws 130.4 mW at TT on that workload, 101.6 mW of it in the SRAMs.
 
 Power sequence
 --------------

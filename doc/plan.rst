@@ -518,13 +518,13 @@ rules, and also restores the hold margin.
 Spare cells
 ~~~~~~~~~~~
 
-The base layers carry 47 groups of spare cells, so that the next fix can be
+The base layers carry 48 groups of spare cells, so that the next fix can be
 made in metal alone. Each group holds a tie-low cell, a NAND2, a NOR2, two
 inverters, an AOI21, an OAI21, an AO22, a buffer and a scan flop, all at drive
 strength 1 or 2 in RVT, with every input tied to the group's tie cell. The kit
 has no 2-to-1 mux, so a mux is made from the AO22 and an inverter. Groups are
 spread over the logic of each domain in proportion to its cells, 26 always-on
-and 21 pipe-B, the latter inside the fence on VDD_SW. Together they are 470
+and 22 pipe-B, the latter inside the fence on VDD_SW. Together they are 480
 cells, 1% of the block's cells, and are kept by dont_touch.
 
 Spare cells are named ``spare_DOMAIN_NN_KIND`` (for example

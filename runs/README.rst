@@ -135,13 +135,28 @@ out) and the SRAMs, with its share of the core.
      - 0
      - 27,471 (52.4%)
      - ``layout_r8.rst``
+   * - r9
+     - 38,641
+     - 263.4 x 203.0
+     - ECO on r8 to GDS, signed off
+     - +13.7
+     - 0
+     - +10.1
+     - 435
+     - 0
+     - 27,650 (52.7%)
+     - ``layout_r9.rst``
 
 ``layout_outline.rst`` derives the outline and describes the floorplan.
-``layout.png`` shows the placed design of the last run, ``layout_final.png`` and
-``layout_routed.png`` the final layout of r8 without and with its wires,
-``layout_labelled.png`` its SRAMs, fence, clamp column and pin groups, and
-``ir_VDD.png``, ``ir_VDD_SW.png`` and ``ir_VSS.png`` its static drop at 1.25
-times peak power. ``signoff.csv`` holds the figures of the last whole sign-off
-run.
-``release_1.0.rst`` records the release build of r8 from a fresh clone and its
-``--release`` sign-off run.
+Run r9 is no new layout but the functional ECO of release 1.1 on r8's routed
+database, and its overflow is that of the ECO's incremental global route.
+``layout.png`` shows the placed design of r8, the start of the ECO,
+``layout_final.png`` and ``layout_routed.png`` the final layout of r9 without
+and with its wires, ``layout_labelled.png`` its SRAMs, fence, clamp column and
+pin groups, and ``ir_VDD.png``, ``ir_VDD_SW.png`` and ``ir_VSS.png`` its static
+drop at 1.25 times peak power. ``spare_groups.csv`` lists r9's spare-cell
+groups by place. ``signoff.csv`` holds the figures of the last whole sign-off
+run of each configuration, ``smilax_bie`` for release 1.0 (r8) and
+``smilax_bie_eco`` for release 1.1 (r9).
+``release_1.0.rst`` and ``release_1.1.rst`` record the release builds of r8
+and r9 from a fresh clone and their ``--release`` sign-off runs.

@@ -81,3 +81,21 @@ That run caught 30 of 30 mutants (100%, two others proved equivalent) and 20 of
 20 control mutants (100%). Coverage is 99.74% of lines and 99.71% of branches;
 the only lines missed are the sequencer's ``default`` arm
 (``rtl/bie_power_ctrl.sv`` lines 83 and 84), which no legal state reaches.
+
+Release 1.1
+-----------
+
+Release 1.1's sign-off configuration draws from the patched copy of the RTL,
+so the draw moves where the patch changed a line. With ``make function`` at
+commit 759fc85 it caught 30 of 30 mutants (two others proved equivalent) and
+20 of 20 control mutants, with coverage at 99.74% of lines and 99.71% of
+branches, the same two lines of the sequencer's ``default`` arm missed. One
+mutant of the draw sits in the new logic, the TTL test's gating of the valid
+outcome, and the ``latency`` run catches it on the first expired descriptor::
+
+  6,all,caught,test=latency,"rtl/bie_flow_lookup.sv:85: 'entry_valid & ~expired' stuck at 1
+    in 'entry_valid & ~expired & entry.valid', in the logic of u_pipe_a.u_flow.out_valid"
+
+The opposite fault, an expired test that never fires, is the
+``ttl_not_dropped`` case of ``make bench-probes-bad``: the ``workload`` run fails
+on the first copy of an expired descriptor.

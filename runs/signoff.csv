@@ -14,3 +14,18 @@ smilax_bie,setup_slack_ns,0.046027
 smilax_bie,synth_cells,38517
 smilax_bie,timed_endpoints,111171
 smilax_bie,wire_length_um,727161
+smilax_bie_eco,bench_copies_per_kcycle,4000
+smilax_bie_eco,bench_first_copy_cycles,7
+smilax_bie_eco,cell_area_um2,7597.84
+smilax_bie_eco,core_area_um2,52469.5
+smilax_bie_eco,die_area_um2,53472.2
+smilax_bie_eco,excepted_endpoints,970
+smilax_bie_eco,exceptions,17
+smilax_bie_eco,hold_slack_ns,0.010056
+smilax_bie_eco,max_delays_ns,13.34
+smilax_bie_eco,period_ns,0.84
+smilax_bie_eco,power_mw,130.398
+smilax_bie_eco,setup_slack_ns,0.013727
+smilax_bie_eco,synth_cells,38641
+smilax_bie_eco,timed_endpoints,112377
+smilax_bie_eco,wire_length_um,775559
