@@ -1,16 +1,4 @@
 #!/usr/bin/env python3
-"""Functional patch from a resynthesized netlist onto a laid-out one.
-
-Both netlists are simulated with the same random values on ports, register
-outputs and macro outputs, in chunks with several biases so that wide compares
-are reached too. A register, macro or clock-gate input whose values differ,
-every register that the layout lacks and every output that differs is a
-target. Each target's cone is copied from the new netlist, down to the nets of
-the layout that carry the same values, which are reused. Simulation only
-proposes the patch: the patched layout is proved equal to the new netlist.
-The result is a Tcl file of lists for the layout script.
-"""
-
 import argparse
 import collections
 import gzip
