@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Registers that eqcheck found to differ, one a line, from its report."""
-
 import json
 import re
 import sys
