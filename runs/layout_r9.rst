@@ -261,5 +261,7 @@ Drop at 1.25 times peak, from sign-off's drop analysis (``make ir-maps``)::
   ir_maps: VDD_SW: worst 6.89 mV (0.98%) at the workload's power, 8.61 mV (1.23%) at 1.25 times, at u_pipe_b.u_flow.u_sram.u_ram
   ir_maps: VSS: worst 7.83 mV (1.12%) at the workload's power, 9.79 mV (1.40%) at 1.25 times, at u_pipe_b.u_bift.u_sram.u_ram
 
-Not run on r9: the extra DRC draws with other seeds that r8 had (only the
-whole run's draw of 114 of 567 windows was judged).
+The DRC deck judges a random draw of 114 of the die's 567 windows. Besides the
+whole run's draw, runs of ``drc`` alone with ``--seed`` 2, 3, 4 and 5
+(``signoff run signoff/smilax_bie_eco.toml --only drc --seed N``, in the clone
+of the release run at 4c8d148) each passed, as on r8.

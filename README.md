@@ -157,8 +157,8 @@ Open, and known weaknesses:
 - `clamp_change` and the every-cycle BIST check read internal signals, so they
   run in our wrapper bench and not in sign-off's bench;
 - the DRC deck judges random windows, 114 of the 567 windows in a run, so part
-  of the die may not have been drawn; on r8 four more draws (seeds 2 to 5)
-  passed, and on r9 only the whole run's draw was judged;
+  of the die may not have been drawn; on r9, as on r8, four more draws (seeds 2
+  to 5) passed besides the whole run's;
 - a variant that only opens the clamps later in `RUN` passes `clamp_change`,
   since pipe B's outputs are still at their reset values then; the bad cases
   used release pipe B's reset early and close the clamps early;
