@@ -189,7 +189,8 @@ the placed design, the floorplan and scan checks, the wrapper bench and its
 bad cases, the committed views against the synthesized netlist, the pin map,
 and the bad cases of the floorplan check, the target check, the views check,
 the spare-group table and the drop maps. `.ci/run` calls it. It passed at
-commit 4c8d148 in a fresh clone with an empty `HOME`, 19 steps in 16 minutes.
+commit 114a3c1 in a fresh clone with an empty `HOME`, 19 steps in 11 minutes
+(16 minutes at 4c8d148, beside the release run).
 
 Other targets: `make synth` (release 1.0), `make synth-eco` (release 1.1),
 `make layout` (floorplan to placed design, with reports, drop analysis, DEF,
