@@ -155,6 +155,14 @@ handshake as any other, makes no copy for it and counts it in ``DROPPED_TTL``,
 whatever its flow entry holds. It is counted in ``ACCEPTED`` too, and in no
 other counter.
 
+Each pipe has a pass bit in ``PIPE_ENABLE`` (bit 4 ``PASS_EXPIRED_A``, bit 5
+``PASS_EXPIRED_B``) for software written for release 1.0, which forwarded
+expired descriptors. While a pipe's bit is set, that pipe treats an expired
+descriptor as any other. It looks up the flow, emits the copies with 0 in the
+header's TTL field, and counts the descriptor in ``ACCEPTED`` and in exactly one
+of ``DROPPED_INVALID``, ``DROPPED_EMPTY`` and ``PACKETS_DONE``, never in
+``DROPPED_TTL``.
+
 For every other descriptor the flow index selects a 39-bit flow entry. A packet
 whose entry has ``valid`` = 0 is dropped and counted in ``DROPPED_INVALID``. A packet whose
 entry is valid with ``count`` = 0 is dropped and counted in ``DROPPED_EMPTY``.
@@ -264,7 +272,25 @@ next descriptor is unchanged.
 Expired descriptors
 ~~~~~~~~~~~~~~~~~~~
 
-An expired descriptor meets the pipe's other events in this order:
+A pipe samples its pass bit in the second cycle after a descriptor's handshake,
+the cycle in which the descriptor's flow entry is read, and that one value
+decides the descriptor whole. A write of ``PIPE_ENABLE`` changes the pass bits
+in one core cycle, the cycle after the register command reaches the global
+registers, which lies between the address phase of its AHB transfer and the
+OKAY. A descriptor whose second cycle after the handshake comes before that
+change follows the old value, and one whose second cycle comes at or after it
+follows the new one. Seen from the bus, a descriptor taken two or more cycles
+before the address phase follows the old value, one taken in or after the cycle
+of the OKAY follows the new value, and one taken in between follows one of the
+two. Either way it is counted once, in the counters of the value it followed.
+
+The pass bits are written at any time, ``PASS_EXPIRED_B`` also while pipe B is
+off, and read back as written. Only ``rst_n`` clears them. Pipe B's turn-off and
+turn-on keep both, so pipe B follows ``PASS_EXPIRED_B`` from its first descriptor
+after a turn-on.
+
+An expired descriptor that is dropped meets the pipe's other events in this
+order:
 
 - ``SNAPSHOT``: the descriptor is counted in ``ACCEPTED`` in the cycle of its
   handshake and in ``DROPPED_TTL`` three cycles later. A snapshot taken between
@@ -276,6 +302,9 @@ An expired descriptor meets the pipe's other events in this order:
   ``DRAIN`` keeps pipe B busy until it is dropped, like any other. Its counts
   are then cleared with pipe B's counters when pipe B enters ``STOP``. Pipe A
   takes and counts expired descriptors while pipe B is off.
+
+An expired descriptor that passes is a packet like any other, with the same
+order of events.
 
 AHB-Lite
 --------
@@ -322,7 +351,7 @@ Global registers
    * - 0x004
      - ``PIPE_ENABLE``
      - RW
-     - bit 0 pipe A, bit 1 pipe B; bit 1 can be set only while pipe B is on
+     - bit 0 pipe A, bit 1 pipe B; bit 1 can be set only while pipe B is on; bit 4 ``PASS_EXPIRED_A``, bit 5 ``PASS_EXPIRED_B``: the pipe's expired descriptors pass, set at any time
    * - 0x008
      - ``POWER_CTRL``
      - RW
@@ -580,7 +609,7 @@ Resets
      - an access that the core has taken is performed but not acknowledged; later transfers are not affected by it
    * - pipe B (``STOP`` to ``OPEN``)
      - pipe B, its counters, its read buffer
-     - pipe A, ``FORCED_DROPS``
+     - pipe A, ``FORCED_DROPS``, the pass bits
      - see pipe-B power
 
 While ``rst_n`` is asserted, every AHB transfer ends with ERROR. A transfer that
@@ -677,6 +706,8 @@ Where requests meet
      - the access goes first, the lane issues one cycle later
    * - counter read and increment
      - a read returns the last snapshot; an event in the snapshot's cycle is not in it
+   * - pass-bit write and descriptors in flight
+     - a descriptor follows the bit's value in the second cycle after its handshake, whole
    * - ``DRAIN`` write and packets in flight
      - packets taken before the write are tracked, later ones are not
    * - AHB access and BIST
