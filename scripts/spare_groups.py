@@ -32,10 +32,16 @@ def main():
     if not groups:
         sys.exit("spare_groups: no spare cells")
 
+    # A spare is used once its output is on a net.
+    nets = re.search(r"\nNETS \d+ ;(.*?)\nEND NETS", text, re.S)
+    if not nets:
+        sys.exit(f"spare_groups: {args.def_file} has no NETS section")
+    used = set(re.findall(r"\(\s*(spare_(?:ao|b)_\d+_\w+)\s+(?:Y|QN)\s*\)", nets.group(1)))
+
     failed = 0
     with open(args.out, "w", newline="") as handle:
         writer = csv.writer(handle, lineterminator="\n")
-        writer.writerow(["group", "domain", "cells", "x (um)", "y (um)", "spread (um)"])
+        writer.writerow(["group", "domain", "cells", "x (um)", "y (um)", "spread (um)", "used", "free"])
         for (domain, number), cells in sorted(groups.items()):
             missing = [kind for kind in KINDS if kind not in cells]
             if missing:
@@ -44,11 +50,14 @@ def main():
             xs = [place[1] for place in cells.values()]
             ys = [place[2] for place in cells.values()]
             spread = max(xs) - min(xs) + max(ys) - min(ys)
+            taken = [kind for kind in KINDS if f"spare_{domain}_{number:02d}_{kind}" in used]
+            free = [kind for kind in KINDS if kind != "tie" and kind in cells and kind not in taken]
             writer.writerow([f"spare_{domain}_{number:02d}", "pipe B" if domain == "b" else "always-on",
-                             len(cells), f"{sum(xs) / len(xs):.1f}", f"{sum(ys) / len(ys):.1f}", f"{spread:.1f}"])
+                             len(cells), f"{sum(xs) / len(xs):.1f}", f"{sum(ys) / len(ys):.1f}", f"{spread:.1f}",
+                             " ".join(taken) or "none", " ".join(free) or "none"])
     count = collections.Counter(domain for domain, _ in groups)
     print(f"spare_groups: {len(groups)} groups, {count['ao']} always-on and {count['b']} pipe B, "
-          f"{sum(len(cells) for cells in groups.values())} cells")
+          f"{sum(len(cells) for cells in groups.values())} cells, {len(used)} of them used")
     sys.exit(1 if failed else 0)
 
 
