@@ -13,9 +13,10 @@ LAYOUT_PICTURE_DEF ?= 3_place.def
 # of every lane must stay within 30 ps of the mean arrival.
 LAYOUT_CTS_ARGS ?= -max_skew 25
 
-# Release 1.0's layout is built in variant base, and the ECO on it is variant
-# eco, the layout that is signed off.
-LAYOUT_VARIANT ?= eco
+# Release 1.0's layout is built in variant base, release 1.1's ECO on it in
+# variant eco, and release 1.2's metal-only ECO on that in variant metal, the
+# layout that is signed off.
+LAYOUT_VARIANT ?= metal
 LAYOUT_RESULTS = $(LAYOUT_WORK)/results/asap7/smilax_bie/$(LAYOUT_VARIANT)
 LAYOUT_LOGS = $(LAYOUT_WORK)/logs/asap7/smilax_bie/$(LAYOUT_VARIANT)
 LAYOUT_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -40,11 +41,15 @@ LAYOUT_MODES = func func_b_off shift mbist
 LAYOUT_VIEW_CORNERS = slow:SS:ss typical:TT:tt fast:FF:ff
 LAYOUT_VIEW_PARASITICS ?= build/signoff/views/parasitics
 
+# Release 1.0's abstract is rebuilt with its own script, which left M1 to M6
+# open between the pins.
+LAYOUT_VIEW_ABSTRACT ?= flow/view_abstract.tcl
+
 # The repair after routing reads sign-off's parasitics of the final layout, SS
 # for the slow corner and FF for the fast one.
 LAYOUT_ECO_PARASITICS ?= build/signoff/eco/parasitics
 
-.PHONY: layout-change layout-change-patch layout-netlist layout-floorplan layout-place layout-cts layout-grt layout-route layout-final layout-gds \
+.PHONY: layout-change layout-change-patch layout-metal layout-metal-patch layout-netlist layout-floorplan layout-place layout-cts layout-grt layout-route layout-final layout-gds \
   layout-eco layout-views layout-views-commit layout-views-check layout-views-check-bad layout layout-def layout-ir layout-report layout-picture layout-picture-routed \
   layout-check layout-check-bad
 
@@ -152,6 +157,70 @@ layout-change: layout-change-patch
 	! grep '^Error' $(LAYOUT_LOGS)/6_0_change.log
 	$(LAYOUT_ORFS) do-6_final.sdc do-6_report do-gds
 
+# METAL-ONLY ECO
+# Release 1.2 is wired on release 1.1's final layout from its spare cells alone.
+# Each changed register input is mended at one net of its start cone, with a
+# gate of that net, a new register and at most two more start nets, and each
+# new register is a spare flop. The mended logic is mapped onto the spare
+# gates' kinds, and each gate takes the free spare nearest its connections in
+# its own domain. No cell is added, removed, resized or moved.
+METAL_START = $(LAYOUT_WORK)/results/asap7/smilax_bie/eco
+METAL_PROOF = $(realpath $(LAYOUT_WORK))/metal_proof
+METAL_ROUNDS ?= 6
+METAL_PATCH_RUN = python3 scripts/metal_patch.py --new $(SYNTH_METAL_NETLIST) --start $(METAL_START)/6_final.v \
+  --start-def $(METAL_START)/6_final.def --chains $(METAL_START)/scan_chains.txt --liberty $(ECO_LIBERTY) \
+  --work $(LAYOUT_RESULTS)/metal_map --out $(LAYOUT_RESULTS)/metal_patch.tcl --netlist $(METAL_PROOF)/in/patched.v \
+  --report $(LAYOUT_RESULTS)/spares_used.txt --exact $(LAYOUT_RESULTS)/metal_exact.txt
+
+# Random vectors seldom reach a wide decode, so a round that the proof refutes
+# is followed by one with the counterexamples of every earlier round. The
+# proof runs on one thread, so that its counterexamples, and with them the
+# patch, repeat from build to build.
+layout-metal-patch: $(SYNTH_METAL_NETLIST)
+	mkdir -p $(LAYOUT_RESULTS) $(LAYOUT_LOGS)
+	rm -rf $(METAL_PROOF) && mkdir -p $(METAL_PROOF)/in
+	printf '%s\n' \
+	  "input_paths: ['in/new.v', 'in/patched.v']" \
+	  "verilog_design1_top: 'smilax_bie'" \
+	  "verilog_design2_top: 'smilax_bie'" \
+	  "liberty_files: [$(subst $(space),$(comma) ,$(strip $(ECO_LIBERTY)))]" \
+	  "registers: paired" \
+	  "golden_x: free" \
+	  "clock: [clk, hclk]" \
+	  "control_rule: off" \
+	  "constants: {scan_en: 0, test_mode: 0}" \
+	  "budget_wall_s: $(EQCHECK_BUDGET_S)" \
+	  "threads: 1" \
+	  "report_json: report.json" \
+	  "log_file: eqcheck.log" > $(METAL_PROOF)/job.yaml
+	cp $(SYNTH_METAL_NETLIST) $(METAL_PROOF)/in/new.v
+	echo "# registers whose inputs are copied without reuse, from the proofs of earlier rounds" \
+	  > $(LAYOUT_RESULTS)/metal_exact.txt
+	for round in $$(seq 1 $(METAL_ROUNDS)); do \
+	  $(METAL_PATCH_RUN) --witness $$(ls $(METAL_PROOF)/report_*.json 2>/dev/null | sort -V) \
+	    > $(LAYOUT_LOGS)/6_0_metal_patch_$$round.log || { cat $(LAYOUT_LOGS)/6_0_metal_patch_$$round.log; exit 1; }; \
+	  cat $(LAYOUT_LOGS)/6_0_metal_patch_$$round.log; \
+	  ( cd $(METAL_PROOF) && eqcheck --config job.yaml > round_$$round.log 2>&1 ); status=$$?; \
+	  if [ $$status -eq 0 ]; then echo "metal: patch of round $$round proved equal to the new netlist"; \
+	    cp $(LAYOUT_LOGS)/6_0_metal_patch_$$round.log $(LAYOUT_LOGS)/6_0_metal_patch.log; exit 0; fi; \
+	  [ $$status -eq 1 ] || { echo "metal: eqcheck gave no answer (exit $$status)"; exit 1; }; \
+	  cp $(METAL_PROOF)/report.json $(METAL_PROOF)/report_$$round.json; \
+	  python3 tools/eco_differs.py $(METAL_PROOF)/report.json > $(METAL_PROOF)/differs_$$round.txt || exit 1; \
+	  echo "metal: round $$round: $$(wc -l < $(METAL_PROOF)/differs_$$round.txt) registers differ"; \
+	  cat $(METAL_PROOF)/differs_$$round.txt >> $(LAYOUT_RESULTS)/metal_exact.txt; \
+	done; echo "metal: no patch proved in $(METAL_ROUNDS) rounds"; exit 1
+
+layout-metal: layout-metal-patch
+	cp -p $(METAL_START)/6_final.odb $(LAYOUT_RESULTS)/6_0_start.odb
+	cp -p $(METAL_START)/6_final.sdc $(LAYOUT_RESULTS)/6_0_start.sdc
+	cp -p $(METAL_START)/6_final.sdc $(LAYOUT_RESULTS)/5_route.sdc
+	$(LAYOUT_ORFS) run RUN_SCRIPT=flow/metal_change.tcl RUN_LOG_NAME_STEM=6_0_metal \
+	  METAL_PATCH=$(abspath $(LAYOUT_RESULTS))/metal_patch.tcl METAL_SCAN_CHAINS=$(abspath $(METAL_START))/scan_chains.txt
+	! grep '^Error' $(LAYOUT_LOGS)/6_0_metal.log
+	$(LAYOUT_ORFS) do-6_final.sdc do-6_report do-gds
+	python3 scripts/metal_nets.py $(LAYOUT_RESULTS)/6_final.def $(LAYOUT_RESULTS)/metal_nets.txt \
+	  $(LAYOUT_RESULTS)/metal_nets.csv | tee $(LAYOUT_LOGS)/6_0_metal_nets.log
+
 # HAND-OFF VIEWS
 # Each mode's constraints with the tree, then each corner's timing view in a
 # session of its own on sign-off's extraction of that corner, the abstract with
@@ -172,7 +241,7 @@ layout-views:
 	    VIEW_DIR=$(abspath $(LAYOUT_VIEWS)) VIEW_NAME=$$name \
 	    VIEW_SPEF=$(abspath $(LAYOUT_VIEW_PARASITICS))/$$extraction.spef || exit 1; \
 	  cp $(LAYOUT_VIEW_PARASITICS)/$$extraction.spef $(LAYOUT_VIEWS)/smilax_bie_$$name.spef; done
-	$(LAYOUT_ORFS) run RUN_SCRIPT=flow/view_abstract.tcl RUN_LOG_NAME_STEM=view_abstract VIEW_DIR=$(abspath $(LAYOUT_VIEWS))
+	$(LAYOUT_ORFS) run RUN_SCRIPT=$(LAYOUT_VIEW_ABSTRACT) RUN_LOG_NAME_STEM=view_abstract VIEW_DIR=$(abspath $(LAYOUT_VIEWS))
 	! grep '^Error' $(LAYOUT_LOGS)/view_sdc_*.log $(LAYOUT_LOGS)/view_lib_*.log $(LAYOUT_LOGS)/view_abstract.log
 	cp -p $(LAYOUT_RESULTS)/6_final.v $(LAYOUT_VIEWS)/smilax_bie.v
 	cp -p $(LAYOUT_RESULTS)/6_final.gds $(LAYOUT_VIEWS)/smilax_bie.gds

@@ -8,8 +8,9 @@ NETSIM_WORK ?= build/netsim
 NETSIM_SEED ?= 1
 NETSIM_TIMEOUT_S ?= 3600
 NETSIM_THREADS ?= 1
-NETSIM_TB ?= $(if $(filter eco,$(LAYOUT_VARIANT)),$(ECO_SOURCE)/,)tests/netsim/netsim_tb.sv
-NETSIM_SYNTH ?= $(if $(filter eco,$(LAYOUT_VARIANT)),$(SYNTH_ECO_NETLIST),$(SYNTH_NETLIST))
+NETSIM_SOURCE = $(if $(filter metal,$(LAYOUT_VARIANT)),$(METAL_SOURCE)/,$(if $(filter eco,$(LAYOUT_VARIANT)),$(ECO_SOURCE)/,))
+NETSIM_TB ?= $(NETSIM_SOURCE)tests/netsim/netsim_tb.sv
+NETSIM_SYNTH ?= $(if $(filter metal,$(LAYOUT_VARIANT)),$(SYNTH_METAL_NETLIST),$(if $(filter eco,$(LAYOUT_VARIANT)),$(SYNTH_ECO_NETLIST),$(SYNTH_NETLIST)))
 
 NETSIM_KIT = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 NETSIM_SRAMS = fakeram7_2048x39 fakeram_256x64 fakeram7_256x32 fakeram7_256x256
@@ -123,7 +124,7 @@ PROBE_BENCH := $(shell python3 -c 'import json; print(" ".join(json.load(open("d
 PROBE_RUNS := $(shell python3 -c 'import json; print(" ".join(run.split("=")[1] for run in json.load(open("design.json"))["bench"]["plusargs"]))')
 PROBE_PERIOD := $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
 
-PROBE_SOURCE ?= $(ECO_SOURCE)
+PROBE_SOURCE ?= $(METAL_SOURCE)
 
 # $(1) folder holding rtl/; writes its file list
 probe_files = ( ls $(CURDIR)/macros/*.sv; for file in $(RTL); do echo $(abspath $(1))/$$file; done; \

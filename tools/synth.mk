@@ -12,7 +12,7 @@ SYNTH_LIBERTY = $(SYNTH_LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
 
 export SYNTH_LIBERTY SYNTH_THREADS
 
-.PHONY: synth eqcheck equivalence equivalence-eco
+.PHONY: synth eqcheck equivalence equivalence-eco equivalence-metal
 
 synth: $(SYNTH_NETLIST)
 
@@ -39,6 +39,21 @@ $(SYNTH_ECO_NETLIST): $(ECO_SOURCE)/design.json $(wildcard constraints/*.sdc) to
 	python3 tools/cells_by_unit.py $(SYNTH_ECO_DIR)/smilax_bie.json $(SYNTH_ECO_DIR)/cells.txt $(SYNTH_ECO_DIR)/cells_by_unit.csv \
 	  | tee $(SYNTH_ECO_DIR)/units.txt
 
+# RELEASE 1.2
+SYNTH_METAL_DIR = build/synth_metal
+SYNTH_METAL_NETLIST = $(SYNTH_METAL_DIR)/smilax_bie.v
+
+.PHONY: synth-metal
+
+synth-metal: $(SYNTH_METAL_NETLIST)
+
+$(SYNTH_METAL_NETLIST): $(METAL_SOURCE)/design.json $(wildcard constraints/*.sdc) tools/synth.mk tools/synth.tcl tools/cells_by_unit.py
+	rm -rf $(SYNTH_METAL_DIR)
+	mkdir -p $(SYNTH_METAL_DIR)
+	gatesyn tools/synth.tcl $(SYNTH_METAL_DIR) $(METAL_RTL) 2>&1 | tee $(SYNTH_METAL_DIR)/synth.log
+	python3 tools/cells_by_unit.py $(SYNTH_METAL_DIR)/smilax_bie.json $(SYNTH_METAL_DIR)/cells.txt $(SYNTH_METAL_DIR)/cells_by_unit.csv \
+	  | tee $(SYNTH_METAL_DIR)/units.txt
+
 # eqcheck refuses paths through links and inputs in its own folder, so it runs in the real
 # folder with a copy of its inputs one level below.
 EQCHECK_DIR ?= $(realpath $(dir $(SYNTH_DIR)))/eqcheck
@@ -54,6 +69,9 @@ equivalence: eqcheck
 
 equivalence-eco:
 	$(MAKE) eqcheck EQCHECK_SYNTH=$(SYNTH_ECO_DIR) EQCHECK_DIR=$(realpath $(dir $(SYNTH_DIR)))/eqcheck_eco
+
+equivalence-metal:
+	$(MAKE) eqcheck EQCHECK_SYNTH=$(SYNTH_METAL_DIR) EQCHECK_DIR=$(realpath $(dir $(SYNTH_DIR)))/eqcheck_metal
 
 eqcheck: $(EQCHECK_SYNTH)/smilax_bie.v
 	rm -rf $(EQCHECK_DIR)
@@ -79,4 +97,4 @@ eqcheck: $(EQCHECK_SYNTH)/smilax_bie.v
 	  "log_file: eqcheck.log" > $(EQCHECK_DIR)/job.yaml
 	cd $(EQCHECK_DIR) && eqcheck --config job.yaml
 
-CLEAN += $(SYNTH_DIR) $(SYNTH_ECO_DIR) $(dir $(SYNTH_DIR))eqcheck $(dir $(SYNTH_DIR))eqcheck_eco
+CLEAN += $(SYNTH_DIR) $(SYNTH_ECO_DIR) $(SYNTH_METAL_DIR) $(dir $(SYNTH_DIR))eqcheck $(dir $(SYNTH_DIR))eqcheck_eco $(dir $(SYNTH_DIR))eqcheck_metal
