@@ -16,9 +16,16 @@ ECO_COPIED = $(RTL) $(shell python3 -c 'import json; print(" ".join(json.load(op
 ECO_RTL = $(addprefix $(ECO_SOURCE)/,$(RTL))
 SIGNOFF_ECO_CONFIG = signoff/smilax_bie_eco.toml
 
+# RELEASE 1.2
+# The change of release 1.2 is a second patch, applied after release 1.1's.
+METAL_SOURCE = build/metal_source
+METAL_CHANGE = eco/pass_expired.patch
+METAL_RTL = $(addprefix $(METAL_SOURCE)/,$(RTL))
+SIGNOFF_METAL_CONFIG = signoff/smilax_bie_metal.toml
+
 include $(wildcard tools/*.mk)
 
-.PHONY: early bench function function-1.0 eco-source signoff release-1.0 release-1.0-synth-check release-1.0-place-check signoff-checks spare-groups spare-groups-bad ir-maps ir-maps-cases views-check views-check-bad pin-map pin-map-cases \
+.PHONY: early bench function function-1.0 function-1.1 eco-source metal-source signoff release-1.0 release-1.1 release-1.0-views release-1.1-views release-1.0-synth-check release-1.0-place-check signoff-checks spare-groups spare-groups-bad metal-nets-bad ir-maps ir-maps-cases views-check views-check-bad pin-map pin-map-cases \
   layout-picture-labelled ci clean
 
 # SIGN-OFF
@@ -29,13 +36,16 @@ EARLY ?= $(SYNTH_NETLIST)
 early: $(EARLY)
 	signoff run $(SIGNOFF_CONFIG) --early $(EARLY)
 
-bench: $(ECO_SOURCE)/design.json
-	signoff run $(SIGNOFF_ECO_CONFIG) --only lock,design,bench --out build/signoff/bench
+bench: $(METAL_SOURCE)/design.json
+	signoff run $(SIGNOFF_METAL_CONFIG) --only lock,design,bench --out build/signoff/bench
 
-# The bench of release 1.1 with its coverage and mutants, as CI runs it, and
-# the same for release 1.0.
-function: $(ECO_SOURCE)/design.json
-	signoff run $(SIGNOFF_ECO_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
+# The bench of release 1.2 with its coverage and mutants, as CI runs it, and
+# the same for releases 1.1 and 1.0.
+function: $(METAL_SOURCE)/design.json
+	signoff run $(SIGNOFF_METAL_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
+
+function-1.1: $(ECO_SOURCE)/design.json
+	signoff run $(SIGNOFF_ECO_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function_1.1
 
 function-1.0:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function_1.0
@@ -57,6 +67,18 @@ $(ECO_SOURCE)/design.json: $(ECO_COPIED) $(ECO_CHANGE) design.json
 	  design["model"] = prefix + design["model"]; \
 	  json.dump(design, open(prefix + "design.json", "w"), indent=2)' $(ECO_SOURCE)
 
+# The copy with release 1.2's change, made from release 1.1's copy.
+metal-source: $(METAL_SOURCE)/design.json
+
+$(addprefix $(METAL_SOURCE)/,$(ECO_COPIED)): $(METAL_SOURCE)/design.json ;
+
+$(METAL_SOURCE)/design.json: $(ECO_SOURCE)/design.json $(METAL_CHANGE)
+	rm -rf $(METAL_SOURCE)
+	mkdir -p $(METAL_SOURCE)
+	tar cf - -C $(ECO_SOURCE) $(ECO_COPIED) | tar xf - -C $(METAL_SOURCE)
+	patch -p1 -F 0 -s -d $(METAL_SOURCE) < $(METAL_CHANGE)
+	sed 's|$(ECO_SOURCE)/|$(METAL_SOURCE)/|g' $(ECO_SOURCE)/design.json > $@
+
 # Every result from a clean checkout: release 1.0's layout to GDS with its
 # repair on sign-off's parasitics (the ECO's start, checked byte for byte
 # against run r8), the synthesis of the changed RTL, the functional ECO and
@@ -70,11 +92,10 @@ SIGNOFF_RECORD ?=
 
 signoff:
 	$(MAKE) release-1.0
-	$(MAKE) synth-eco
-	$(MAKE) layout-change
-	signoff run $(SIGNOFF_ECO_CONFIG) --only parasitics --out build/signoff/eco
-	$(MAKE) layout-eco
-	signoff run $(SIGNOFF_ECO_CONFIG) --only parasitics --out build/signoff/views
+	$(MAKE) release-1.1
+	$(MAKE) synth-metal
+	$(MAKE) layout-metal
+	signoff run $(SIGNOFF_METAL_CONFIG) --only parasitics --out build/signoff/views
 	$(MAKE) layout-views layout-picture-routed layout-picture-labelled
 	$(MAKE) signoff-checks
 
@@ -89,6 +110,27 @@ release-1.0:
 	$(MAKE) layout-eco LAYOUT_VARIANT=base LAYOUT_ECO_PARASITICS=build/signoff/base/parasitics
 	cd $(ECO_START) && sha256sum -c $(CURDIR)/release/1.0/layout.sha256
 
+# RELEASE 1.1
+# Release 1.1's layout (run r9): the functional ECO on release 1.0's layout and
+# its repair on sign-off's parasitics, equal to r9 byte for byte.
+release-1.1:
+	$(MAKE) synth-eco
+	$(MAKE) layout-change LAYOUT_VARIANT=eco
+	signoff run $(SIGNOFF_ECO_CONFIG) --only parasitics --out build/signoff/eco
+	$(MAKE) layout-eco LAYOUT_VARIANT=eco
+	cd $(METAL_START) && sha256sum -c $(CURDIR)/release/1.1/layout.sha256
+
+# Each release's hand-off views, rebuilt from its own layout, for its own
+# configuration's check of the committed ones.
+release-1.0-views:
+	signoff run $(SIGNOFF_CONFIG) --only parasitics --out build/signoff/views_1.0
+	$(MAKE) layout-views LAYOUT_VARIANT=base LAYOUT_VIEWS=build/views_1.0 LAYOUT_VIEW_PARASITICS=build/signoff/views_1.0/parasitics \
+	  LAYOUT_VIEW_ABSTRACT=flow/view_abstract_1.0.tcl
+
+release-1.1-views:
+	signoff run $(SIGNOFF_ECO_CONFIG) --only parasitics --out build/signoff/views_1.1
+	$(MAKE) layout-views LAYOUT_VARIANT=eco LAYOUT_VIEWS=build/views_1.1 LAYOUT_VIEW_PARASITICS=build/signoff/views_1.1/parasitics
+
 # The synthesis and the placement of release 1.0 against run r8's, as CI runs them.
 release-1.0-synth-check:
 	cd $(SYNTH_DIR) && sha256sum -c $(CURDIR)/release/1.0/synth.sha256
@@ -98,7 +140,7 @@ release-1.0-place-check:
 
 signoff-checks:
 	status=0; \
-	signoff run $(SIGNOFF_ECO_CONFIG) $(SIGNOFF_RECORD) || status=1; \
+	signoff run $(SIGNOFF_METAL_CONFIG) $(SIGNOFF_RECORD) || status=1; \
 	$(MAKE) -k netsim check-targets ir-maps bench-probes spare-groups || status=1; \
 	cp runs/ir_VDD.png runs/ir_VDD_SW.png runs/ir_VSS.png $(LAYOUT_VIEWS)/ || status=1; \
 	exit $$status
@@ -115,9 +157,18 @@ spare-groups-bad:
 	  > build/spare_cases/incomplete.log
 	grep -q 'spare_ao_00 lacks inv, inv2, aoi21, oai21, ao22, buf, sdff' build/spare_cases/incomplete.log
 
+# The list of nets that the metal ECO routed again must fail on a net missing
+# from the layout and on one without wires.
+metal-nets-bad:
+	mkdir -p build/spare_cases
+	! python3 scripts/metal_nets.py tests/cases/spare_groups_incomplete.def tests/cases/metal_nets_missing.txt \
+	  build/spare_cases/metal_nets.csv > build/spare_cases/metal_nets.log
+	grep -q 'FAIL net no_such_net is not in' build/spare_cases/metal_nets.log
+	grep -q 'FAIL net spare_net has no routing' build/spare_cases/metal_nets.log
+
 # DROP MAPS
 # One picture a supply from sign-off's drop analysis, into runs/.
-IR_FOLDER ?= build/signoff/smilax_bie_eco/ir
+IR_FOLDER ?= build/signoff/smilax_bie_metal/ir
 IR_MAPS ?= runs
 
 ir-maps:

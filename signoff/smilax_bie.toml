@@ -83,17 +83,17 @@ reason = "the scan chains are stitched in the layout, and the RTL ties the scan 
 
 # HAND-OFF VIEWS
 [[rebuilt]]
-committed = "views/smilax_bie.lef"
-built = "build/views/smilax_bie.lef"
+committed = "release/1.0/views/smilax_bie.lef"
+built = "build/views_1.0/smilax_bie.lef"
 
 [[rebuilt]]
-committed = "views/smilax_bie_ss.lib"
-built = "build/views/smilax_bie_ss.lib"
+committed = "release/1.0/views/smilax_bie_ss.lib"
+built = "build/views_1.0/smilax_bie_ss.lib"
 
 [[rebuilt]]
-committed = "views/smilax_bie_tt.lib"
-built = "build/views/smilax_bie_tt.lib"
+committed = "release/1.0/views/smilax_bie_tt.lib"
+built = "build/views_1.0/smilax_bie_tt.lib"
 
 [[rebuilt]]
-committed = "views/smilax_bie_ff.lib"
-built = "build/views/smilax_bie_ff.lib"
+committed = "release/1.0/views/smilax_bie_ff.lib"
+built = "build/views_1.0/smilax_bie_ff.lib"

@@ -1,1 +1,1 @@
-s/assign expired = out_walk\.packet\.ttl == '0;/assign expired = 1'b0;/
+s/assign expired = (out_walk\.packet\.ttl == '0) \& ~pass_expired;/assign expired = 1'b0;/
