@@ -44,6 +44,7 @@ LAYOUT_VIEW_PARASITICS ?= build/signoff/views/parasitics
 # Release 1.0's abstract is rebuilt with its own script, which left M1 to M6
 # open between the pins.
 LAYOUT_VIEW_ABSTRACT ?= flow/view_abstract.tcl
+LAYOUT_VIEWS_CHECKED ?= 1
 
 # The repair after routing reads sign-off's parasitics of the final layout, SS
 # for the slow corner and FF for the fast one.
@@ -248,7 +249,7 @@ layout-views:
 	cp -p upf/smilax_bie.upf $(LAYOUT_VIEWS)/smilax_bie.upf
 	python3 scripts/scan_chains.py $(LAYOUT_RESULTS)/scan_chains.txt $(LAYOUT_RESULTS)/6_final.v $(LAYOUT_VIEWS)
 	cp -p runs/ir_VDD.png runs/ir_VDD_SW.png runs/ir_VSS.png $(LAYOUT_VIEWS)/
-	$(MAKE) layout-views-check
+	$(if $(filter 1,$(LAYOUT_VIEWS_CHECKED)),$(MAKE) layout-views-check)
 
 # The abstract and the timing views are committed under views/, and sign-off
 # compares them with each rebuild.
