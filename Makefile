@@ -120,16 +120,20 @@ release-1.1:
 	$(MAKE) layout-eco LAYOUT_VARIANT=eco
 	cd $(METAL_START) && sha256sum -c $(CURDIR)/release/1.1/layout.sha256
 
-# Each release's hand-off views, rebuilt from its own layout, for its own
-# configuration's check of the committed ones.
+# Each release's hand-off views, rebuilt from its own layout, and its own
+# configuration's check of the committed ones. Release 1.0's abstract leaves M1
+# to M6 open between the pins, which the read-back check of later releases
+# fails (review row R24), so that check is left out for it.
 release-1.0-views:
 	signoff run $(SIGNOFF_CONFIG) --only parasitics --out build/signoff/views_1.0
 	$(MAKE) layout-views LAYOUT_VARIANT=base LAYOUT_VIEWS=build/views_1.0 LAYOUT_VIEW_PARASITICS=build/signoff/views_1.0/parasitics \
-	  LAYOUT_VIEW_ABSTRACT=flow/view_abstract_1.0.tcl
+	  LAYOUT_VIEW_ABSTRACT=flow/view_abstract_1.0.tcl LAYOUT_VIEWS_CHECKED=0
+	signoff run $(SIGNOFF_CONFIG) --only rebuilt --out build/signoff/rebuilt_1.0
 
 release-1.1-views:
 	signoff run $(SIGNOFF_ECO_CONFIG) --only parasitics --out build/signoff/views_1.1
 	$(MAKE) layout-views LAYOUT_VARIANT=eco LAYOUT_VIEWS=build/views_1.1 LAYOUT_VIEW_PARASITICS=build/signoff/views_1.1/parasitics
+	signoff run $(SIGNOFF_ECO_CONFIG) --only rebuilt --out build/signoff/rebuilt_1.1
 
 # The synthesis and the placement of release 1.0 against run r8's, as CI runs them.
 release-1.0-synth-check:
