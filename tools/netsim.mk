@@ -173,6 +173,9 @@ bench-probes-bad: $(PROBE_SOURCE)/design.json
 	$(call probe_variant,$(PROBE_WORK)/expired,rtl/bie_flow_lookup.sv,tests/cases/ttl_not_dropped.sed)
 	! ( $(call probe_run,$(PROBE_WORK)/expired,workload) )
 	grep -m 3 'copy of an expired descriptor (TTL 0) taken' $(PROBE_WORK)/expired/workload.log
+	$(call probe_variant,$(PROBE_WORK)/pass,rtl/bie_flow_lookup.sv,tests/cases/pass_bit_ignored.sed)
+	! ( $(call probe_run,$(PROBE_WORK)/pass,latency) )
+	grep -q 'pipe 0 did not become quiet: [0-9]* copies outstanding' $(PROBE_WORK)/pass/latency.log
 
 # LAYOUT TARGETS
 check-targets:
