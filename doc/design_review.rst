@@ -7,8 +7,9 @@ it. Rows R1 to R18 were found in the plan before design work; R19 was found by
 the four-state netlist simulation of the first routed layout (run r6). Rows R20
 to R23 were found by reading the constraints, records and bench of the signed-off
 layout r7 against the interface. R24 and R25 were found in the review of release
-1.0, and R26 lists the risks of the expired-descriptor change of release 1.1. Bench
-runs are named by their ``+test`` argument.
+1.0, and R26 lists the risks of the expired-descriptor change of release 1.1. R27
+was found in the review of release 1.1, and R28 lists the risks of the metal-only
+pass-bit change of release 1.2. Bench runs are named by their ``+test`` argument.
 
 .. list-table::
    :header-rows: 1
@@ -260,3 +261,39 @@ runs are named by their ``+test`` argument.
        ``ttl_not_dropped`` case of ``make bench-probes-bad``; the netlist
        functional run; sign-off's ``equiv`` of the ECO layout against the
        synthesized changed RTL
+   * - R27
+     - Release 1.0's sign-off configuration compared its rebuilt views with
+       ``views/``, which release 1.1 had replaced with its own, so a released
+       configuration failed ``rebuilt`` from the checkout that keeps it.
+     - moderate
+     - Each release keeps its committed views where its own configuration reads
+       them: release 1.0's in ``release/1.0/views`` (restored byte for byte from
+       its release commit, and rebuilt with release 1.0's abstract script),
+       release 1.1's in ``release/1.1/views``, and the current hand-off, release
+       1.2's, in ``views/``. Each release builds its views into a folder of its
+       own.
+     - ``signoff run --only rebuilt`` of each configuration on its own build
+       (``make release-1.0-views``, ``make release-1.1-views``), recorded in the
+       release 1.2 run record
+   * - R28
+     - The metal-only change adds risks of its own. The pass bits' clear runs
+       through the data path, so a bit written in the cycle that ``rst_n`` is
+       asserted must still clear. ``PASS_EXPIRED_B`` is an always-on bit that
+       enters pipe B unclamped, also while pipe B is off. The spare flops add a
+       load to two clock leaves, and the read-back of bits 5:4 joins the
+       register read path, which holds release 1.1's worst setup slack.
+     - serious
+     - The clear is synchronous and ahead of the write in the next-state logic,
+       as in the design's other registers. An always-on gate drives into pipe B
+       the way the enable does, and pipe B's reset and clamps keep its outputs
+       defined while it is off. Each spare flop hangs on the leaf of the nearest
+       register whose clock path matches its unit's, and feeds its loads through
+       a spare buffer. The read-back is mended at the global-register side of
+       the read mux, away from the pipes' table read path.
+     - bench runs ``reset_core`` (``rst_n`` in mid-traffic with the bits set,
+       read back 0 after it) and ``power`` (``PASS_EXPIRED_B`` written while pipe
+       B is off and used after its turn-on); the netlist functional run with a
+       bit set on one pipe; sign-off's ``equiv``, ``clocks`` (clock slew and
+       skew at the two leaves), ``slack`` and ``electrical`` on layout r10,
+       recorded in its run record
+
