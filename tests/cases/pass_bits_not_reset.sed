@@ -1,0 +1,1 @@
+s/      pass_expired <= '0;/      pass_expired <= pass_expired;/
