@@ -176,6 +176,9 @@ bench-probes-bad: $(PROBE_SOURCE)/design.json
 	$(call probe_variant,$(PROBE_WORK)/pass,rtl/bie_flow_lookup.sv,tests/cases/pass_bit_ignored.sed)
 	! ( $(call probe_run,$(PROBE_WORK)/pass,latency) )
 	grep -q 'pipe 0 did not become quiet: [0-9]* copies outstanding' $(PROBE_WORK)/pass/latency.log
+	$(call probe_variant,$(PROBE_WORK)/pass_reset,rtl/bie_regs.sv,tests/cases/pass_bits_not_reset.sed)
+	! ( $(call probe_run,$(PROBE_WORK)/pass_reset,reset_core) )
+	grep -q 'AHB read 00004 returned 00000030, expected 00000000' $(PROBE_WORK)/pass_reset/reset_core.log
 
 # LAYOUT TARGETS
 check-targets:
