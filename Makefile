@@ -25,7 +25,7 @@ SIGNOFF_METAL_CONFIG = signoff/smilax_bie_metal.toml
 
 include $(wildcard tools/*.mk)
 
-.PHONY: early bench function function-1.0 function-1.1 eco-source metal-source signoff release-1.0 release-1.1 release-1.0-views release-1.1-views release-1.0-synth-check release-1.0-place-check signoff-checks spare-groups spare-groups-bad metal-nets-bad ir-maps ir-maps-cases views-check views-check-bad pin-map pin-map-cases \
+.PHONY: early bench function function-1.0 function-1.1 eco-source metal-source signoff release-1.0 release-1.1 release-1.0-views release-1.1-views release-1.2-check release-1.0-synth-check release-1.0-place-check signoff-checks spare-groups spare-groups-bad metal-nets-bad ir-maps ir-maps-cases views-check views-check-bad pin-map pin-map-cases \
   layout-picture-labelled ci clean
 
 # SIGN-OFF
@@ -119,6 +119,10 @@ release-1.1:
 	signoff run $(SIGNOFF_ECO_CONFIG) --only parasitics --out build/signoff/eco
 	$(MAKE) layout-eco LAYOUT_VARIANT=eco
 	cd $(METAL_START) && sha256sum -c $(CURDIR)/release/1.1/layout.sha256
+
+# Release 1.2's metal ECO (run r10) against the signed-off one.
+release-1.2-check:
+	cd $(LAYOUT_WORK)/results/asap7/smilax_bie/metal && sha256sum -c $(CURDIR)/release/1.2/layout.sha256
 
 # Each release's hand-off views, rebuilt from its own layout, and its own
 # configuration's check of the committed ones. Release 1.0's abstract leaves M1
