@@ -8,10 +8,13 @@ on VDD stands just east of the fence. These notes give what the chip's owner
 needs to place, clock, power and test the block. Ports, registers and their
 behaviour are in Smilax-BIE interface.
 
-Every figure below is from layout r9, release 1.1's functional ECO on layout
-r8 (release 1.0), signed off in every mode from a fresh clone of commit
-759fc85, unless another run is named. The ECO kept r8's pins, pin order and
-outline, so the pin and bump tables hold for both releases.
+Every figure below is from layout r10, release 1.2's metal-only ECO on layout
+r9 (release 1.1), signed off in every mode from a fresh clone of commit
+f0c93d8, unless another run is named. Layout r9 was release 1.1's
+functional ECO on layout r8 (release 1.0). Both ECOs kept r8's pins, pin order
+and outline, so the pin and bump tables hold for all three releases, and r10
+kept r9's cells and places as well. The pass bits of release 1.2 come up clear
+after ``rst_n``, so software written for release 1.1 sees no change.
 
 .. image:: ../runs/layout_labelled.png
    :width: 800
@@ -26,7 +29,7 @@ and M6, each layer on its own tracks, so the step between neighbours varies
 around 0.096 um and each layer repeats every 0.192 um. The south pins are on M5
 at 0.480 um. Every pin is 0.4 um deep from the die edge.
 
-.. list-table:: Pin groups of layout r9's abstract (``scripts/pin_map.py --summary``)
+.. list-table:: Pin groups of the abstract of layouts r9 and r10 (``scripts/pin_map.py --summary``)
    :header-rows: 1
 
    * - edge
@@ -150,7 +153,7 @@ clocked at the same time as the block's own. The top must therefore deliver
 ``clk`` and ``hclk`` to the block's pins early by the block's insertion delay,
 the mean clock arrival at its registers:
 
-.. list-table:: Mean clock arrival at the block's registers, sign-off of layout r9
+.. list-table:: Mean clock arrival at the block's registers, sign-off of layout r10
    :header-rows: 1
 
    * - clock
@@ -235,7 +238,7 @@ VSS bumps on the same grid offset by 25 um both ways. A power bump over the
 fence feeds VDD_SW, every other one VDD. The VSS rows and columns run along the
 fence's north and east edges, so no power bump straddles the fence.
 
-.. list-table:: Bump centres of layout r9's abstract (``scripts/pin_map.py --bumps``)
+.. list-table:: Bump centres of the abstract of layouts r9 and r10 (``scripts/pin_map.py --bumps``)
    :header-rows: 1
 
    * - y (um)
@@ -258,7 +261,7 @@ centres.
 The block takes 2.4% of the supply as static drop from its bumps to its cells
 at peak power, and 3% at 1.25 times peak. The package and the chip's own grid
 above the bumps come on top of that share. Sign-off's drop analysis of layout
-r9 on its peak workload (both pipes at line rate, every lane emitting) gives:
+r10 on its peak workload (both pipes at line rate, every lane emitting) gives:
 
 .. list-table::
    :header-rows: 1
@@ -268,15 +271,15 @@ r9 on its peak workload (both pipes at line rate, every lane emitting) gives:
      - at 1.25 times peak
    * - VDD
      - 1.21%
-     - 1.51% (10.60 mV)
+     - 1.52% (10.62 mV)
    * - VDD_SW
      - 0.98%
-     - 1.23% (8.61 mV)
+     - 1.23% (8.64 mV)
    * - VSS
      - 1.12%
-     - 1.40% (9.79 mV)
+     - 1.40% (9.83 mV)
 
-The block draws 130.4 mW at TT on that workload, 101.6 mW of it in the SRAMs.
+The block draws 131.4 mW at TT on that workload, 101.6 mW of it in the SRAMs.
 
 Power sequence
 --------------
@@ -406,7 +409,7 @@ Views
 -----
 
 ``make signoff`` rebuilds every view from a clean checkout, and, after
-``signoff run signoff/smilax_bie.toml --only parasitics --out build/signoff/views``,
+``signoff run signoff/smilax_bie_metal.toml --only parasitics --out build/signoff/views``,
 ``make layout-views`` writes them again from the routed layout in
 ``build/layout``. They land in ``build/views``:
 
@@ -433,6 +436,13 @@ Views
      - ``smilax_bie.scan_chains.csv``, ``smilax_bie.scan_order.csv``
    * - drop maps at 1.25 times peak
      - ``ir_VDD.png``, ``ir_VDD_SW.png``, ``ir_VSS.png``
+
+The committed views in ``views/`` are the current hand-off, release 1.2's.
+Release 1.2 changed no pin, so its abstract is release 1.1's byte for byte,
+and its timing views differ from release 1.1's only in the delays of the
+rewired paths. Releases 1.0 and 1.1 keep their own views in
+``release/1.0/views`` and ``release/1.1/views``, where their own sign-off
+configurations read them.
 
 The views are read back as the top reads them by ``make layout-views-check``
 (the abstract with the kit's technology LEF, each timing view into the timer,

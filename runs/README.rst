@@ -146,17 +146,32 @@ out) and the SRAMs, with its share of the core.
      - 0
      - 27,650 (52.7%)
      - ``layout_r9.rst``
+   * - r10
+     - 38,879
+     - 263.4 x 203.0
+     - metal-only ECO on r9 to GDS, signed off
+     - +13.2
+     - 0
+     - +8.0
+     - none reported
+     - 0
+     - 27,650 (52.7%)
+     - ``layout_r10.rst``
 
 ``layout_outline.rst`` derives the outline and describes the floorplan.
 Run r9 is no new layout but the functional ECO of release 1.1 on r8's routed
-database, and its overflow is that of the ECO's incremental global route.
-``layout.png`` shows the placed design of r8, the start of the ECO,
-``layout_final.png`` and ``layout_routed.png`` the final layout of r9 without
+database, and its overflow is that of the ECO's incremental global route. Run
+r10 is the metal-only ECO of release 1.2 on r9's routed database, built from
+r9's spare cells; its incremental global route reported no overflow.
+``layout.png`` shows the placed design of r8, the start of both ECOs,
+``layout_final.png`` and ``layout_routed.png`` the final layout of r10 without
 and with its wires, ``layout_labelled.png`` its SRAMs, fence, clamp column and
 pin groups, and ``ir_VDD.png``, ``ir_VDD_SW.png`` and ``ir_VSS.png`` its static
-drop at 1.25 times peak power. ``spare_groups.csv`` lists r9's spare-cell
-groups by place. ``signoff.csv`` holds the figures of the last whole sign-off
-run of each configuration, ``smilax_bie`` for release 1.0 (r8) and
-``smilax_bie_eco`` for release 1.1 (r9).
-``release_1.0.rst`` and ``release_1.1.rst`` record the release builds of r8
-and r9 from a fresh clone and their ``--release`` sign-off runs.
+drop at 1.25 times peak power. ``spare_groups.csv`` lists r10's spare-cell
+groups by place, with the kinds that each group used and those still free.
+``signoff.csv`` holds the figures of the last whole sign-off run of each
+configuration, ``smilax_bie`` for release 1.0 (r8), ``smilax_bie_eco`` for
+release 1.1 (r9) and ``smilax_bie_metal`` for release 1.2 (r10).
+``release_1.0.rst``, ``release_1.1.rst`` and ``release_1.2.rst`` record the
+release builds of r8, r9 and r10 from a fresh clone and their ``--release``
+sign-off runs.

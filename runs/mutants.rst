@@ -99,3 +99,54 @@ outcome, and the ``latency`` run catches it on the first expired descriptor::
 The opposite fault, an expired test that never fires, is the
 ``ttl_not_dropped`` case of ``make bench-probes-bad``: the ``workload`` run fails
 on the first copy of an expired descriptor.
+
+Release 1.2
+-----------
+
+Release 1.2's configuration draws from the copy with both patches. With
+``make function`` in CI's fresh clone of commit f0c93d8 it caught 30 of 30
+mutants (two others proved equivalent) and 20 of 20 control mutants, with
+coverage at 99.74% of lines and 99.71% of branches, the same two lines of the
+sequencer's ``default`` arm missed. The draw holds no mutant on the new lines
+(the pass-bit register in ``bie_regs.sv``, its read-back, and the gating of
+the TTL test in ``bie_flow_lookup.sv``). The nearest is again the TTL test's
+gating of the valid outcome, now on line 87, caught by ``latency``. Two more
+draws, ``--seed 2`` and ``--seed 3``, also held none on the new lines:
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - caught
+     - survived
+     - proved equivalent or set aside
+   * - default
+     - 30 of 30, 20 of 20
+     - none
+     - 2
+   * - ``--seed 2``
+     - 26 of 30, 19 of 20
+     - 5: the bridge's ``settle`` reset constant, a counter's carry constant,
+       ``mbist_mode`` in the BIFT table grant, the clock gate's test enable,
+       ``core_reset_seen`` in the AHB side's ``xfer_done``
+     - 2
+   * - ``--seed 3``
+     - 28 of 30, 19 of 20
+     - 3: the core-reset synchronizer's first stage never reset, a drain
+       marker's lane test, ``~mbist_mode`` in the walker's read enable
+     - 3
+
+Both seed draws pass the bars (26 of 30 and 14 of 20). Their survivors lie in release 1.0's logic and
+are left open (listed in the README). The new logic is covered by three bad
+cases of ``make bench-probes-bad``: ``pass_bit_ignored`` (the TTL test without
+the pass bit, which fails ``latency`` on the copies of passing descriptors that
+never come), ``pass_bits_not_reset`` (a register that ``rst_n`` does not clear,
+which fails ``reset_core`` when ``PIPE_ENABLE`` reads back 0x30 after the
+reset) and ``ttl_not_dropped``. In the bench's development, eight hand-made
+mutants of the new logic were run against it in scratch copies, outside the
+repository: a lost reset, bit 5 never written, a write by any global register
+write, bit 4 not read back, the pass bit inverted, pipe B wired to bit 4, bit 5
+writable only while pipe B is on, and the bit sampled one cycle late. All were
+caught, the last only once ``backpressure`` checked the exact cycle at which a
+write's new value takes over, three cycles before the first descriptor that the
+same write's cleared enable refuses.

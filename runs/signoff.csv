@@ -29,3 +29,18 @@ smilax_bie_eco,setup_slack_ns,0.013727
 smilax_bie_eco,synth_cells,38641
 smilax_bie_eco,timed_endpoints,112377
 smilax_bie_eco,wire_length_um,775559
+smilax_bie_metal,bench_copies_per_kcycle,4000
+smilax_bie_metal,bench_first_copy_cycles,7
+smilax_bie_metal,cell_area_um2,7597.84
+smilax_bie_metal,core_area_um2,52469.5
+smilax_bie_metal,die_area_um2,53472.2
+smilax_bie_metal,excepted_endpoints,970
+smilax_bie_metal,exceptions,17
+smilax_bie_metal,hold_slack_ns,0.008009
+smilax_bie_metal,max_delays_ns,13.34
+smilax_bie_metal,period_ns,0.84
+smilax_bie_metal,power_mw,131.413
+smilax_bie_metal,setup_slack_ns,0.013213
+smilax_bie_metal,synth_cells,38879
+smilax_bie_metal,timed_endpoints,112395
+smilax_bie_metal,wire_length_um,776546

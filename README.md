@@ -7,9 +7,56 @@ packet's flow, walks its list of nonzero sets and emits one copy per set: the
 lanes, and each lane emits up to one copy per cycle of the 1.19 GHz core clock.
 Pipe B sits on a switched supply, so that line cards without the second port
 can remove it. The block is one flat level, `smilax_bie`, in ASAP7, with ten
-SRAMs and about 38,600 cells at synthesis.
+SRAMs and about 38,900 cells at synthesis.
 
-![Layout r9: SRAMs, pipe-B fence on VDD_SW, clamp column and pin groups](runs/layout_labelled.png)
+![Layout r10: SRAMs, pipe-B fence on VDD_SW, clamp column and pin groups](runs/layout_labelled.png)
+
+## Release 1.2
+
+Release 1.2 adds a pass bit for each pipe, `PIPE_ENABLE` bit 4
+`PASS_EXPIRED_A` and bit 5 `PASS_EXPIRED_B`, so that software written for
+release 1.0 can keep forwarding expired descriptors. While a pipe's bit is set,
+that pipe treats a TTL-0 descriptor as any other: it emits its copies with 0 in
+the header's TTL field and counts it in `ACCEPTED` and in one of
+`DROPPED_INVALID`, `DROPPED_EMPTY` or `PACKETS_DONE`, never in `DROPPED_TTL`.
+The bits are written at any time, cleared by `rst_n` only and kept through pipe
+B's turn-off; a pipe samples its bit in the second cycle after a descriptor's
+handshake (`doc/interface.rst`, sections Processing and Expired descriptors).
+With the bits clear, release 1.1's behaviour is unchanged. Ports, copy rate and
+first-copy latency are unchanged.
+
+The change is made as a metal fix on release 1.1's routed layout, from the
+spare cells that release 1.1 put into the base layers:
+
+- the change is a second patch, `eco/pass_expired.patch` (RTL, model, bench and
+  netlist bench), which make applies after release 1.1's to a copy in
+  `build/metal_source`; the RTL holds the bits in a register with a
+  synchronous clear, so that a spare flop without a reset pin can hold each;
+- `make signoff` rebuilds releases 1.0 and 1.1 (layouts r8 and r9, checked byte
+  for byte against `release/1.0/` and `release/1.1/`), synthesizes the new RTL,
+  mends six nets of r9 with 26 spare gates and 2 spare flops, routes only the
+  60 touched nets, and signs off with release 1.2's own configuration
+  `signoff/smilax_bie_metal.toml`, whose `[frozen]` table keeps r9's ports,
+  pins, pin order, outline and base layers, with goals of no cell added,
+  removed, resized or moved;
+- each release now keeps its own committed views where its own configuration
+  reads them (review row R27): release 1.0's in `release/1.0/views`, release
+  1.1's in `release/1.1/views`, and release 1.2's, the current hand-off, in
+  `views/`; review row R28 lists the metal change's own risks.
+
+`runs/layout_r10.rst` records the metal ECO with its spares, the nets routed
+again and their layers, and a before-and-after table against r9.
+`doc/plan.rst` (section Release 1.2 metal-only ECO) says how the patch is
+found, proved and placed, and what spare cells remain (`runs/spare_groups.csv`).
+
+From a fresh clone of commit f0c93d8 with an empty build folder, `make signoff`
+rebuilt releases 1.0 and 1.1 byte for byte, the metal ECO (byte-identical to the
+working build's), the views and the whole sign-off: SIGNOFF PASS, 29 checks,
+in all four modes (func, func_b_off, shift, mbist) at SS, TT and FF, with every
+own run after it passing (`runs/layout_r10.rst`). The `--release` run of
+`signoff/smilax_bie_metal.toml` is still open: it had not run when this
+README was written, so release 1.2 is **not yet released**; `runs/release_1.2.rst`
+will record it.
 
 ## Release 1.1
 
@@ -47,42 +94,46 @@ build committed (commit 4c8d148),
 `signoff run signoff/smilax_bie_eco.toml --release` ended in SIGNOFF PASS with
 nothing open, in all four modes (func, func_b_off, shift, mbist) at SS, TT and
 FF (`runs/release_1.1.rst`). The design is one flat level, so timing across a
-hierarchy does not apply.
+hierarchy does not apply. Its views now stand in `release/1.1/views`, and
+`make release-1.1-views` rebuilt them from release 1.1's own layout and
+passed `signoff run signoff/smilax_bie_eco.toml --only rebuilt` on this build
+(`runs/release_1.2.rst`).
 
 ## Targets
 
-Release 1.1, layout r9: the whole sign-off of `make signoff` from a fresh clone
-of commit 759fc85, and our own runs on its final netlist and layout.
+Release 1.2, layout r10: the whole sign-off of `make signoff` from a fresh clone
+of commit f0c93d8, and our own runs on its final netlist and layout.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| core clock at SS, 5% OCV | 840 ps | +13.7 ps setup slack, worst over every mode | sign-off, layout r9, 759fc85 |
-| hold at SS, TT and FF, every mode | no violation | +25.0, +15.5, +10.1 ps | sign-off, layout r9, 759fc85 |
-| scan shift, scan enable and capture at 100 MHz | timed, no violation | setup +3.77 ns, hold as above | sign-off mode `shift`, layout r9, 759fc85 |
-| port registers near the mean clock arrival | 42 ps | 14.5 ps at SS | sign-off, layout r9, 759fc85 |
-| clock slew | 60 ps | 45.9 ps at TT | sign-off, layout r9, 759fc85 |
-| copies per 1000 cycles, four lanes, line rate | at least 3990 | 4000 | bench `workload`, sign-off, 759fc85 |
-| descriptor to first copy, idle pipe | at most 8 cycles | 7 | bench `latency`, sign-off, 759fc85 |
-| ECO: no cell of release 1.0 moved; ports, pins, pin order and outline kept | 0 moved, no change | 0 moved, 0 changes; 2,245 cells added, 653 removed, 0 resized, 5,238 nets rerouted | sign-off `frozen` and `goals`, layout r9, 759fc85 |
-| ECO layout equal to the synthesized patched RTL | proved | proved | sign-off `equiv`, layout r9, 759fc85 |
-| spare cells | about 1% of the cells, both domains | 48 groups, 480 cells (26 always-on, 22 pipe-B groups in the fence) | `make spare-groups`, layout r9, 759fc85 |
-| SLVT share of cells | at most 32% | 9.7% (4,700 of 48,468 cells) | `make check-targets`, layout r9, 759fc85 |
-| utilization, cells and SRAMs over the core | 52% | 52.7% (target check), 53.2% (sign-off) | layout r9, 759fc85 |
-| outline | about 1.3:1; die area 52,400 to 54,500 um2 | 263.358 x 203.040 um (1.30:1), 53,472 um2 | sign-off `goals`, layout r9, 759fc85 |
-| static IR drop at 1.25 times peak power | at most 3% | 1.51% VDD, 1.23% VDD_SW, 1.40% VSS (estimate, SRAM power per macro) | sign-off `ir` x 1.25, layout r9, 759fc85 |
-| bumps at 50 um, VDD_SW only over pipe B; a third of M7 reserved | as planned | 12 VDD, 8 VDD_SW, 20 VSS bumps; 31.6% of M7 tracks in bands, no wire of ours in them | `make check-targets`, layout r9, 759fc85 |
-| synthesized cells | at most 100,000 | 38,641 | sign-off, 759fc85 |
-| scan chain length | about 500 flops | 479 to 500 (always-on and pipe B), 113 (AHB) | layout r9, 759fc85 |
-| scan shift through every chain, final netlist | pass | 24 of 24 chains | `make netsim`, layout r9, 759fc85 |
-| four-state simulations of the final netlist | no unknown | functional (16 descriptors, 8 of them expired), shift, power-on and reset runs pass | `make netsim`, layout r9, 759fc85 |
-| memory BIST on the final netlist, pipe B powered from reset, with restarts | pass | pass, both pipes | `make netsim`, layout r9, 759fc85 |
-| bench coverage | 90% of lines and branches | 99.74% lines, 99.71% branches | sign-off, 759fc85 |
-| bench mutants | 85% of all, 70% of control | 100% (30 of 30), 100% (20 of 20) | sign-off, 759fc85 |
-| sign-off in every mode, release bars | SIGNOFF PASS | SIGNOFF PASS, 31 checks, nothing open | `--release`, layout r9, 4c8d148 |
+| core clock at SS, 5% OCV | 840 ps | +13.2 ps setup slack, worst over every mode | sign-off, layout r10, f0c93d8 |
+| hold at SS, TT and FF, every mode | no violation | +25.0, +15.5, +8.0 ps | sign-off, layout r10, f0c93d8 |
+| scan shift, scan enable and capture at 100 MHz | timed, no violation | setup +3.77 ns, hold as above | sign-off mode `shift`, layout r10, f0c93d8 |
+| port registers near the mean clock arrival | 42 ps | 14.5 ps at SS, as r9 | sign-off, layout r10, f0c93d8 |
+| clock slew | 60 ps | 45.9 ps at TT | sign-off, layout r10, f0c93d8 |
+| copies per 1000 cycles, four lanes, line rate | at least 3990 | 4000 | bench `workload`, sign-off, f0c93d8 |
+| descriptor to first copy, idle pipe | at most 8 cycles | 7 | bench `latency`, sign-off, f0c93d8 |
+| metal-only ECO: ports, pins, pin order, outline and base layers of r9 kept | no change | no change; 0 cells added, removed, resized or moved; 28 spares used; 86 nets rerouted | sign-off `frozen` and `goals`, layout r10, f0c93d8 |
+| ECO layout equal to the synthesized patched RTL | proved | proved | sign-off `equiv`, layout r10, f0c93d8 |
+| spare cells left | for the next fix | 358 gates and 46 flops in 48 groups | `make spare-groups`, layout r10, f0c93d8 |
+| SLVT share of cells | at most 32% | 9.7% (4,700 of 48,468 cells) | `make check-targets`, layout r10, f0c93d8 |
+| utilization, cells and SRAMs over the core | 52% | 52.7% (target check), 53.2% (sign-off) | layout r10, f0c93d8 |
+| outline | about 1.3:1; die area 52,400 to 54,500 um2 | 263.358 x 203.040 um (1.30:1), 53,472 um2 | sign-off `goals`, layout r10, f0c93d8 |
+| static IR drop at 1.25 times peak power | at most 3% | 1.52% VDD, 1.23% VDD_SW, 1.40% VSS (estimate, SRAM power per macro) | sign-off `ir` x 1.25, layout r10, f0c93d8 |
+| bumps at 50 um, VDD_SW only over pipe B; a third of M7 reserved | as planned | 12 VDD, 8 VDD_SW, 20 VSS bumps; 31.6% of M7 tracks in bands, no wire of ours in them | `make check-targets`, layout r10, f0c93d8 |
+| synthesized cells | at most 100,000 | 38,879 | sign-off, f0c93d8 |
+| scan chain length | about 500 flops | 479 to 500 (always-on and pipe B), 113 (AHB) | layout r10, f0c93d8 |
+| scan shift through every chain, final netlist | pass | 24 of 24 chains | `make netsim`, layout r10, f0c93d8 |
+| four-state simulations of the final netlist | no unknown | functional (a pass bit set on one pipe, expired descriptors on both), shift, power-on and reset runs pass | `make netsim`, layout r10, f0c93d8 |
+| memory BIST on the final netlist, pipe B powered from reset, with restarts | pass | pass, both pipes | `make netsim`, layout r10, f0c93d8 |
+| bench coverage | 90% of lines and branches | 99.74% lines, 99.71% branches | sign-off, f0c93d8 |
+| bench mutants | 85% of all, 70% of control | 100% (30 of 30), 100% (20 of 20) | sign-off, f0c93d8 |
+| sign-off in every mode, release bars | SIGNOFF PASS | not yet run | `--release`, open |
 
 Timing of paths through the SRAMs, power and drop rest on the SRAMs'
 typical-only timing views and the specification's power per macro, and are
-estimates. `runs/signoff.csv` holds the run's figures under `smilax_bie_eco`.
+estimates. `runs/signoff.csv` holds the run's figures under `smilax_bie_metal`
+(power 131.4 mW at TT).
 
 ## Release 1.0
 
@@ -93,7 +144,12 @@ this checkout, and `make release-1.0` builds its layout again and checks the
 placed DEF, the final DEF, the final netlist and the chain list against
 `release/1.0/layout.sha256`. Its sign-off configuration is
 `signoff/smilax_bie.toml`, whose rows in `runs/signoff.csv` are named
-`smilax_bie`.
+`smilax_bie`. Its views, restored byte for byte from commit 544ebf0, stand in
+`release/1.0/views`; `make release-1.0-views` rebuilds them with release 1.0's
+own abstract script and passed its configuration's `rebuilt` check on this
+build. Release 1.0's abstract leaves M1 to M6 open between the pins, so it
+fails the later read-back check of review row R24, which that target leaves
+out.
 
 ## Status
 
@@ -101,51 +157,63 @@ Closed:
 
 - specification (`doc/plan.rst`, `doc/interface.rst`), integration notes for
   the chip (`doc/integration.rst`) and the review table
-  (`doc/design_review.rst`, 26 findings with the run that covers each);
+  (`doc/design_review.rst`, 28 findings with the run that covers each);
 - reference model (`model/`) and the self-checking bench (`tb/`), ten runs,
   all passing, with coverage and mutants, and a wrapper bench with checks on
-  the design's own signals (`make bench-probes`): `clamp_change`, the assertion
-  behind the clamp register's timing exception, and the memory-test status in
-  every cycle after a restart; in release 1.1 every run sends expired
-  descriptors;
-- full RTL (`rtl/`), synthesized and proved equal to the RTL, and release
-  1.1's patch (`eco/`), whose synthesis is proved equal to the patched RTL;
+  the design's own signals (`make bench-probes`) and its bad RTL cases; in
+  release 1.2 every run writes the pass bits, toggles them next to expired
+  descriptors and checks each descriptor against the old value, the new one or
+  either, handled whole;
+- full RTL (`rtl/`), synthesized and proved equal to the RTL, and the patches of
+  releases 1.1 and 1.2 (`eco/`), whose syntheses are proved equal to the
+  patched RTL;
 - constraints for the four modes (`constraints/`), with scan enable and capture
-  timed in `shift`, UPF (`upf/`) and both sign-off configurations
-  (`signoff/`);
+  timed in `shift`, UPF (`upf/`) and the sign-off configurations of all three
+  releases (`signoff/`);
 - floorplan, power grid, scan, placement, clock trees, routing, fill cells,
-  GDS, the repair stage on sign-off's parasitics, which keeps the 10 ps hold
-  margin, and the hand-off views (`flow/`);
-- the functional ECO stage (`flow/eco_change.tcl`, `scripts/eco_patch.py`)
-  with its spare cells, and sign-off's `frozen` check against release 1.0;
-- hand-off views: the abstract and the SS, TT and FF timing views of layout r9
-  committed in `views/` and proved rebuilt by sign-off, read back against the
-  netlist (`make layout-views-check`), with the netlist, SPEF, SDC by mode, UPF,
-  scan chain list and drop maps in `build/views`;
+  GDS, the repair stage on sign-off's parasitics, and the hand-off views
+  (`flow/`);
+- the functional ECO of release 1.1 (`flow/eco_change.tcl`,
+  `scripts/eco_patch.py`) with its spare cells, and the metal-only ECO of
+  release 1.2 (`scripts/metal_patch.py`, `flow/metal_change.tcl`) from those
+  spares, with sign-off's `frozen` check of base layers against release 1.1;
+- hand-off views of layout r10 committed in `views/` and proved rebuilt by
+  sign-off, read back against the netlist, and each earlier release's views
+  where its own configuration reads them (R27);
 - the whole sign-off in every mode, the netlist simulations, the scan shift of
-  every chain and our own target checks on the final layout (run r9);
+  every chain and our own target checks on the final layout (run r10);
 - drop maps of VDD, VDD_SW and VSS (`runs/ir_*.png`).
 
 Open, and known weaknesses:
 
-- release 1.0's own sign-off configuration now fails `rebuilt` against the
-  committed views, which are release 1.1's; release 1.0's views are those of
-  commit fec93d1;
-- the ECO's patch is found by simulation and proved by the equivalence
-  checker in rounds. The checker's list of differing registers came in another
-  order in two builds (proved in round 3 and in round 4), and both ended with
-  the same patch and the same layout, but a later build may take another
-  number of rounds;
-- setup at SS fell to +13.7 ps on pipe B's register read path, whose new mux
-  cells sit apart in the free sites of r8 (`runs/layout_r9.rst`);
-- the ECO's incremental global route left 435 edges over the quarter of each
-  layer kept back for the detailed router (none short of tracks; the detailed
-  route is clean), against 123 in r8;
-- the spare flops' clock, data, scan input and scan enable are tied low, so a
-  metal change must connect all four to use one;
-- the bench's runs take 34 to 36 s, but took 42 s inside the whole sign-off
-  run of `make signoff`, where sign-off noted that over 40 s slows its netlist
-  runs and mutants;
+- the metal patch is found by simulation and proved by the equivalence checker
+  in rounds, each adding the checker's counterexamples as vectors. The proof
+  runs on one thread so that its counterexamples repeat, and two builds gave
+  the same three rounds and the same patch, but a later checker version may
+  give other counterexamples and so another choice of spares;
+- hold at FF fell to +8.0 ps on the scan link out of `PASS_EXPIRED_B`'s spare
+  flop, a wire between two clock leaves with no hold buffer, which a metal
+  change cannot add; setup at SS is +13.2 ps on the mended read-back of bit 4
+  (`runs/layout_r10.rst`);
+- release 1.0's abstract, rebuilt with its own script, fails the read-back
+  check of later releases (R24), which `make release-1.0-views` leaves out;
+- no mutant of sign-off's draws (the default and `--seed 2` and `3`) lies on
+  the new lines; the new logic is covered by three bad cases of
+  `make bench-probes-bad` and was judged by eight hand-made mutants in scratch
+  copies (`runs/mutants.rst`). The seed draws leave 8 survivors in release
+  1.0's logic, which are open;
+- the bench's runs took 41 to 58 s in sign-off's own figure on a loaded
+  machine (the release 1.1 bench took 42 to 46 s beside it), over the 40 s
+  that sign-off notes slows its netlist runs and mutants; the simulated cycles
+  rose 3.8% on release 1.1;
+- an expired descriptor whose pass-bit outcome may go either way is judged
+  dropped after 64 cycles without a copy leaving its pipe, so copies held back
+  longer around a pass-bit write would give a false failure; no run holds
+  links there, turns pipe B off with `FORCE` around such a descriptor, or
+  loses a pass-bit write to `hresetn`;
+- 358 spare gates and 46 spare flops remain, with their clock, data, scan input
+  and scan enable tied low, so a metal change must connect all four to use a
+  flop;
 - the three SPEFs are equal: sign-off extracts this kit with one set of rules,
   so the SS, TT and FF timing views differ in the cells' libraries alone, not in
   RC;
@@ -157,11 +225,9 @@ Open, and known weaknesses:
 - `clamp_change` and the every-cycle BIST check read internal signals, so they
   run in our wrapper bench and not in sign-off's bench;
 - the DRC deck judges random windows, 114 of the 567 windows in a run, so part
-  of the die may not have been drawn; on r9, as on r8, four more draws (seeds 2
-  to 5) passed besides the whole run's;
+  of the die may not have been drawn;
 - a variant that only opens the clamps later in `RUN` passes `clamp_change`,
-  since pipe B's outputs are still at their reset values then; the bad cases
-  used release pipe B's reset early and close the clamps early;
+  since pipe B's outputs are still at their reset values then;
 - SRAM timing, power and drop are estimates (typical-only SRAM views, the
   specification's power per macro).
 
@@ -173,8 +239,9 @@ The RTL is frozen at commit d7ebd1c, the RTL of layout r8 and release 1.0. It
 differs from the first freeze (d6df5f0) by the memory-test restart fix and the
 removal of an unreachable guard (review rows R22 and R23). An RTL change needs
 a reason from a report, a review or a failing test, written in its commit.
-Release 1.1's change came by change request and stands as a patch in `eco/`,
-so the frozen RTL and release 1.0's layout can still be built.
+The changes of releases 1.1 and 1.2 came by change request and stand as
+patches in `eco/`, so the frozen RTL and the layouts of releases 1.0 and 1.1
+can still be built.
 
 ## Build and test
 
@@ -182,38 +249,43 @@ The test command is:
 
     make ci
 
-It runs release 1.1's bench, its coverage and its mutants through the
-sign-off command, both syntheses with their equivalence checks, release 1.0's
-synthesis and placement against run r8's byte for byte, the early sign-off of
-the placed design, the floorplan and scan checks, the wrapper bench and its
-bad cases, the committed views against the synthesized netlist, the pin map,
-and the bad cases of the floorplan check, the target check, the views check,
-the spare-group table and the drop maps. `.ci/run` calls it. It passed at
-commit 114a3c1 in a fresh clone with an empty `HOME`, 19 steps in 11 minutes
-(16 minutes at 4c8d148, beside the release run).
+It runs release 1.2's bench, its coverage and its mutants through the
+sign-off command, the three syntheses with their equivalence checks, release
+1.0's synthesis and placement against run r8's byte for byte, the early
+sign-off of the placed design, the floorplan and scan checks, the wrapper bench
+and its bad cases, the committed views against the synthesized netlist, the pin
+map, and the bad cases of the floorplan check, the target check, the views
+check, the spare-group table, the metal ECO's routed-net list and the drop
+maps. `.ci/run` calls it. It passed at commit f0c93d8 in a fresh clone with an
+empty `HOME`, 22 steps in 18 minutes beside a whole `make signoff` run
 
 Other targets: `make synth` (release 1.0), `make synth-eco` (release 1.1),
-`make layout` (floorplan to placed design, with reports, drop analysis, DEF,
-picture and checks), `make bench`, `make function`, `make early`.
-`make release-1.0` builds release 1.0's layout to GDS with its repair, and
-checks it against r8. `make signoff` rebuilds every result from a clean
-checkout: release 1.0's layout, the ECO of release 1.1 on it with its repair,
-the hand-off views (GDS, LEF, Liberty at each corner, netlist, SPEF, SDC by
-mode, UPF, scan chains, drop maps) in `build/views`, the layout pictures, the
-whole sign-off, the netlist simulations, the target check, the drop maps, the
-spare-group table and the wrapper bench; with `SIGNOFF_RECORD=--record` it
-renews release 1.1's rows in `runs/signoff.csv`. From a clean checkout it takes
-about 90 minutes on 12 threads (`runs/release_1.1.rst`). `make pin-map`
-prints the pins and bumps from the committed abstract.
-`build/` holds every result and can be a link to a larger disk.
+`make synth-metal` (release 1.2), `make layout` (floorplan to placed design,
+with reports, drop analysis, DEF, picture and checks), `make bench`,
+`make function` (release 1.2), `make function-1.1`, `make function-1.0`,
+`make early`. `make release-1.0` and `make release-1.1` build those releases'
+layouts and check them against `release/1.0/` and `release/1.1/`;
+`make release-1.0-views` and `make release-1.1-views` rebuild their views and
+run their configurations' `rebuilt` check. `make signoff` rebuilds every result
+from a clean checkout: the layouts of releases 1.0 and 1.1, the metal ECO of
+release 1.2 on r9, the hand-off views (GDS, LEF, Liberty at each corner,
+netlist, SPEF, SDC by mode, UPF, scan chains, drop maps) in `build/views`, the
+layout pictures, the whole sign-off, the netlist simulations, the target check,
+the drop maps, the spare-group table and the wrapper bench; with
+`SIGNOFF_RECORD=--record` it renews release 1.2's rows in `runs/signoff.csv`.
+From a clean checkout it takes about 107 minutes on 12 threads
+(`runs/layout_r10.rst`). `make pin-map` prints the pins and bumps from the
+committed abstract. `build/` holds every result and can be a link to a larger
+disk.
 
 ## Tools
 
 The project needs the installed sign-off command, `signoff`, which checks the
 bench, coverage, mutants, equivalence, crossings, timing in every mode, layout,
-power and drop, DRC and LVS against `signoff/smilax_bie_eco.toml` (release
-1.1) or `signoff/smilax_bie.toml` (release 1.0) and the specification's limits
-in `signoff/smilax_bie.limits.toml`. Synthesis, place
+power and drop, DRC and LVS against `signoff/smilax_bie_metal.toml` (release
+1.2), `signoff/smilax_bie_eco.toml` (release 1.1) or `signoff/smilax_bie.toml`
+(release 1.0) and the specification's limits in
+`signoff/smilax_bie.limits.toml`. Synthesis, place
 and route, simulation and equivalence run on the team's tools, which are named
 only in `tools/` (see `tools/README.rst` for versions and which tool runs each
 step). The flow is OpenROAD-flow-scripts in `$FLOW_HOME` with the ASAP7
@@ -225,16 +297,16 @@ KLayout).
 | folder | contents |
 |---|---|
 | `rtl/` | RTL, one module per file, frozen at release 1.0 |
-| `eco/` | release 1.1's change, a patch on the RTL and benches |
+| `eco/` | the changes of releases 1.1 and 1.2, patches on the RTL and benches |
 | `macros/` | simulation models of the SRAMs and of the two kit cells the RTL instantiates |
 | `model/` | transaction-level reference model |
 | `tb/` | top-level bench and unit benches |
 | `constraints/`, `upf/` | timing constraints by mode, power intent |
 | `flow/` | floorplan, grid, scan, placement and layout scripts |
 | `tools/` | everything that names the team's four tools |
-| `signoff/` | sign-off configurations of both releases, locked limits, open items |
+| `signoff/` | sign-off configurations of the three releases, locked limits, open items |
 | `scripts/` | own checks and CI steps |
 | `tests/cases/` | inputs that our checks must fail on |
 | `doc/` | plan, interface, design review |
 | `runs/` | run table, run records, layout pictures |
-| `release/` | checksums of release 1.0's synthesis and layout |
+| `release/` | checksums of releases 1.0 and 1.1, and their committed views |
