@@ -49,14 +49,14 @@ again and their layers, and a before-and-after table against r9.
 `doc/plan.rst` (section Release 1.2 metal-only ECO) says how the patch is
 found, proved and placed, and what spare cells remain (`runs/spare_groups.csv`).
 
-From a fresh clone of commit f0c93d8 with an empty build folder, `make signoff`
-rebuilt releases 1.0 and 1.1 byte for byte, the metal ECO (byte-identical to the
-working build's), the views and the whole sign-off: SIGNOFF PASS, 29 checks,
-in all four modes (func, func_b_off, shift, mbist) at SS, TT and FF, with every
-own run after it passing (`runs/layout_r10.rst`). The `--release` run of
-`signoff/smilax_bie_metal.toml` is still open: it had not run when this
-README was written, so release 1.2 is **not yet released**; `runs/release_1.2.rst`
-will record it.
+Release 1.2 is **signed off**. From a fresh clone of commit f0c93d8 with an
+empty build folder, `make signoff` rebuilt releases 1.0 and 1.1 byte for byte,
+the metal ECO (byte-identical to the working build's), the views and the whole
+sign-off (SIGNOFF PASS, every own run after it passing, `runs/layout_r10.rst`),
+and in the same clone `signoff run signoff/smilax_bie_metal.toml --release`
+ended in SIGNOFF PASS with nothing open, 30 checks, in all four modes (func,
+func_b_off, shift, mbist) at SS, TT and FF (`runs/release_1.2.rst`). The
+metal-only `[frozen]` check passed, so no base-layer fallback was needed.
 
 ## Release 1.1
 
@@ -128,7 +128,7 @@ of commit f0c93d8, and our own runs on its final netlist and layout.
 | memory BIST on the final netlist, pipe B powered from reset, with restarts | pass | pass, both pipes | `make netsim`, layout r10, f0c93d8 |
 | bench coverage | 90% of lines and branches | 99.74% lines, 99.71% branches | sign-off, f0c93d8 |
 | bench mutants | 85% of all, 70% of control | 100% (30 of 30), 100% (20 of 20) | sign-off, f0c93d8 |
-| sign-off in every mode, release bars | SIGNOFF PASS | not yet run | `--release`, open |
+| sign-off in every mode, release bars | SIGNOFF PASS | SIGNOFF PASS, 30 checks, nothing open | `--release`, layout r10, f0c93d8 |
 
 Timing of paths through the SRAMs, power and drop rest on the SRAMs'
 typical-only timing views and the specification's power per macro, and are
@@ -257,7 +257,8 @@ and its bad cases, the committed views against the synthesized netlist, the pin
 map, and the bad cases of the floorplan check, the target check, the views
 check, the spare-group table, the metal ECO's routed-net list and the drop
 maps. `.ci/run` calls it. It passed at commit f0c93d8 in a fresh clone with an
-empty `HOME`, 22 steps in 18 minutes beside a whole `make signoff` run
+empty `HOME`, 22 steps in 18 minutes beside a whole `make signoff` run, and
+again at e436887 in 15.5 minutes
 
 Other targets: `make synth` (release 1.0), `make synth-eco` (release 1.1),
 `make synth-metal` (release 1.2), `make layout` (floorplan to placed design,
