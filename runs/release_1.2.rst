@@ -9,9 +9,9 @@ whole sign-off in 107 minutes, and its views equal the ones committed at that
 commit. In the same clone, the release run
 ``signoff run signoff/smilax_bie_metal.toml --release`` then ended::
 
-  PASS  rebuilt      4 of 4 items passed
-  PASS  frozen       5 of 5 items passed
-  PASS  equiv        6 of 6 items passed
+  PASS  rebuilt      4 of 4 items passed, 13 s
+  PASS  frozen       5 of 5 items passed, 321 s
+  PASS  equiv        6 of 6 items passed, 743 s
   PASS  drc          3 of 3 items passed, 1332 s
   PASS  goals        8 of 8 items passed, 0 s
   PASS  record       17 of 17 items passed, 0 s
