@@ -4,6 +4,8 @@
 
 LAYOUT_NETLIST ?= build/synth/smilax_bie.v
 LAYOUT_SDC ?= constraints/func.sdc
+LAYOUT_REPAIR_SDC ?= constraints/flow.sdc
+LAYOUT_FLOW_ARGS ?=
 LAYOUT_WORK ?= build/layout
 LAYOUT_THREADS ?= 12
 LAYOUT_PICTURE ?= runs/layout.png
@@ -23,7 +25,7 @@ LAYOUT_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(abspath $(LAYOUT_WORK)) FLOW_VARIANT=$(LAYOUT_VARIANT) \
   OPENROAD_EXE=$(shell command -v laypnr) NUM_CORES=$(LAYOUT_THREADS) \
   SYNTH_NETLIST_FILES=$(abspath $(LAYOUT_NETLIST)) SDC_FILE=$(abspath $(LAYOUT_SDC)) \
-  CTS_ARGS="$(LAYOUT_CTS_ARGS)"
+  REPAIR_SDC_FILE=$(abspath $(LAYOUT_REPAIR_SDC)) CTS_ARGS="$(LAYOUT_CTS_ARGS)" $(LAYOUT_FLOW_ARGS)
 
 LAYOUT_FLOORPLAN_STEPS = 1_synth 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell \
   2_4_floorplan_pdn 2_floorplan 2_floorplan.sdc
@@ -340,3 +342,46 @@ layout-check-bad:
 	! LAYOUT_DEF=tests/cases/floorplan_bad.def openroad -no_init -exit scripts/check_floorplan.tcl
 
 CLEAN += $(LAYOUT_WORK)
+
+# ENDPOINT SLACKS
+# Setup slack of every endpoint within STA_SLACK_MAX ps at the slow corner, of
+# one database under one mode's constraints, with sign-off's extraction or the
+# flow's estimate, and the endpoints grouped by path class.
+STA_DB ?= $(LAYOUT_RESULTS)/6_final.odb
+STA_SDC ?= constraints/func_fast.sdc
+STA_SPEF ?= build/signoff/views/parasitics/SS.spef
+STA_OUT ?= $(LAYOUT_WORK)/sta/$(LAYOUT_VARIANT)_endpoints.tsv
+STA_SLACK_MAX ?= 100
+STA_CLASSES ?= $(basename $(STA_OUT))_classes.txt
+
+layout-sta:
+	mkdir -p $(dir $(STA_OUT)) $(LAYOUT_LOGS)
+	$(LAYOUT_ORFS) run CORNERS=slow RUN_SCRIPT=flow/sta_endpoints.tcl RUN_LOG_NAME_STEM=sta_$(notdir $(basename $(STA_OUT))) \
+	  STA_DB=$(abspath $(STA_DB)) STA_SDC=$(abspath $(STA_SDC)) \
+	  STA_SPEF=$(if $(filter placement global_route,$(STA_SPEF)),$(STA_SPEF),$(abspath $(STA_SPEF))) \
+	  STA_OUT=$(abspath $(STA_OUT)) STA_SLACK_MAX=$(STA_SLACK_MAX)
+	python3 scripts/sta_classes.py $(STA_OUT) | tee $(STA_CLASSES)
+
+# RELEASE 1.3
+# The speed grade: release 1.2's function synthesized for clk at 800 ps and laid
+# out afresh in variant fast, on release 1.0's floorplan and pins, with release
+# 1.1's spare groups placed by the flow. Placement is judged before the tree,
+# global routing before the detailed route.
+LAYOUT_FAST = LAYOUT_VARIANT=fast LAYOUT_NETLIST=$(SYNTH_FAST_NETLIST) LAYOUT_SDC=constraints/func_fast.sdc \
+  LAYOUT_REPAIR_SDC=constraints/flow_fast.sdc LAYOUT_FLOW_ARGS=FLOW_SPARE_GROUPS=$(ECO_SPARE_GROUPS) \
+  LAYOUT_PICTURE=$(LAYOUT_WORK)/layout_fast_placed.png
+
+.PHONY: layout-fast-place layout-fast-grt layout-fast-route
+
+layout-fast-place: $(SYNTH_FAST_NETLIST)
+	$(MAKE) layout $(LAYOUT_FAST)
+	$(MAKE) layout-sta $(LAYOUT_FAST) STA_DB=$(LAYOUT_WORK)/results/asap7/smilax_bie/fast/3_6_place_repair_timing.odb \
+	  STA_SPEF=placement STA_OUT=$(LAYOUT_WORK)/sta/fast_placed.tsv
+
+layout-fast-grt:
+	$(MAKE) layout-cts layout-grt $(LAYOUT_FAST)
+	$(MAKE) layout-sta $(LAYOUT_FAST) STA_DB=$(LAYOUT_WORK)/results/asap7/smilax_bie/fast/5_1_grt.odb \
+	  STA_SPEF=global_route STA_OUT=$(LAYOUT_WORK)/sta/fast_grt.tsv
+
+layout-fast-route:
+	$(MAKE) layout-route layout-final layout-gds $(LAYOUT_FAST)

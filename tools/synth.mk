@@ -98,3 +98,25 @@ eqcheck: $(EQCHECK_SYNTH)/smilax_bie.v
 	cd $(EQCHECK_DIR) && eqcheck --config job.yaml
 
 CLEAN += $(SYNTH_DIR) $(SYNTH_ECO_DIR) $(SYNTH_METAL_DIR) $(dir $(SYNTH_DIR))eqcheck $(dir $(SYNTH_DIR))eqcheck_eco $(dir $(SYNTH_DIR))eqcheck_metal
+
+# RELEASE 1.3
+# The speed grade: release 1.2's RTL synthesized for clk at 800 ps.
+SYNTH_FAST_DIR = build/synth_fast
+SYNTH_FAST_NETLIST = $(SYNTH_FAST_DIR)/smilax_bie.v
+SYNTH_FAST_SDC = constraints/func_fast.sdc
+
+.PHONY: synth-fast equivalence-fast
+
+synth-fast: $(SYNTH_FAST_NETLIST)
+
+$(SYNTH_FAST_NETLIST): $(METAL_SOURCE)/design.json $(wildcard constraints/*.sdc) tools/synth.mk tools/synth.tcl tools/cells_by_unit.py
+	rm -rf $(SYNTH_FAST_DIR)
+	mkdir -p $(SYNTH_FAST_DIR)
+	SYNTH_SDC=$(SYNTH_FAST_SDC) gatesyn tools/synth.tcl $(SYNTH_FAST_DIR) $(METAL_RTL) 2>&1 | tee $(SYNTH_FAST_DIR)/synth.log
+	python3 tools/cells_by_unit.py $(SYNTH_FAST_DIR)/smilax_bie.json $(SYNTH_FAST_DIR)/cells.txt $(SYNTH_FAST_DIR)/cells_by_unit.csv \
+	  | tee $(SYNTH_FAST_DIR)/units.txt
+
+equivalence-fast:
+	$(MAKE) eqcheck EQCHECK_SYNTH=$(SYNTH_FAST_DIR) EQCHECK_DIR=$(realpath $(dir $(SYNTH_DIR)))/eqcheck_fast
+
+CLEAN += $(SYNTH_FAST_DIR) $(dir $(SYNTH_DIR))eqcheck_fast

@@ -16,9 +16,14 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # CONSTRAINTS
-read_sdc -read_dir /opt/signoff constraints/func.sdc
+# Release 1.0 to 1.2 are built for 840 ps, the speed grade of release 1.3 for 800 ps.
+set sdc constraints/func.sdc
+if {[info exists ::env(SYNTH_SDC)] && $::env(SYNTH_SDC) ne ""} {
+  set sdc $::env(SYNTH_SDC)
+}
+read_sdc -read_dir /opt/signoff $sdc
 
-# Memory test runs on the same 840 ps clock, so its paths are built for it too. mbist_mode itself is
+# Memory test runs on the same core clock, so its paths are built for it too. mbist_mode itself is
 # static, and its paths from the pin are not timed.
 unset_case_analysis [get_ports mbist_mode]
 set_false_path -from [get_ports mbist_mode]
