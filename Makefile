@@ -23,9 +23,15 @@ METAL_CHANGE = eco/pass_expired.patch
 METAL_RTL = $(addprefix $(METAL_SOURCE)/,$(RTL))
 SIGNOFF_METAL_CONFIG = signoff/smilax_bie_metal.toml
 
+# RELEASE 1.3
+# The speed grade keeps release 1.2's function and RTL. Its design file is
+# release 1.2's with clk at a period and a target of 0.8 ns.
+FAST_SOURCE = build/fast_source
+SIGNOFF_FAST_CONFIG = signoff/smilax_bie_fast.toml
+
 include $(wildcard tools/*.mk)
 
-.PHONY: early bench function function-1.0 function-1.1 eco-source metal-source signoff release-1.0 release-1.1 release-1.0-views release-1.1-views release-1.2-check release-1.0-synth-check release-1.0-place-check signoff-checks spare-groups spare-groups-bad metal-nets-bad ir-maps ir-maps-cases views-check views-check-bad pin-map pin-map-cases \
+.PHONY: early bench function function-1.0 function-1.1 function-fast eco-source metal-source fast-source signoff release-1.0 release-1.1 release-1.0-views release-1.1-views release-1.2-check release-1.0-synth-check release-1.0-place-check signoff-checks spare-groups spare-groups-bad metal-nets-bad ir-maps ir-maps-cases views-check views-check-bad pin-map pin-map-cases \
   layout-picture-labelled ci clean
 
 # SIGN-OFF
@@ -78,6 +84,20 @@ $(METAL_SOURCE)/design.json: $(ECO_SOURCE)/design.json $(METAL_CHANGE)
 	tar cf - -C $(ECO_SOURCE) $(ECO_COPIED) | tar xf - -C $(METAL_SOURCE)
 	patch -p1 -F 0 -s -d $(METAL_SOURCE) < $(METAL_CHANGE)
 	sed 's|$(ECO_SOURCE)/|$(METAL_SOURCE)/|g' $(ECO_SOURCE)/design.json > $@
+
+fast-source: $(FAST_SOURCE)/design.json
+
+$(FAST_SOURCE)/design.json: $(METAL_SOURCE)/design.json
+	mkdir -p $(FAST_SOURCE)
+	python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); \
+	  clocks = [clock for clock in design["clocks"] if clock["port"] == "clk"]; assert len(clocks) == 1; \
+	  clocks[0].update(period_ns=0.8, target_ns=0.8); \
+	  json.dump(design, open(sys.argv[2], "w"), indent=2)' $< $@
+
+# The bench of release 1.2 at 800 ps, and the sdc check of the speed grade's
+# configuration on release 1.2's 840-ps constraints, which must fail.
+function-fast: $(FAST_SOURCE)/design.json
+	signoff run $(SIGNOFF_FAST_CONFIG) --only lock,design,bench --out build/signoff/function_fast
 
 # Every result from a clean checkout: release 1.0's layout to GDS with its
 # repair on sign-off's parasitics (the ECO's start, checked byte for byte

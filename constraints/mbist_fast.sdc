@@ -1,0 +1,24 @@
+# CLOCKS
+# Release 1.3, the 1.25 GHz speed grade: clk at 800 ps. The rest is release 1.2's
+# mbist.sdc line for line, port budgets included, which stay in absolute terms.
+create_clock -name clk -period 800 [get_ports clk]
+create_clock -name hclk -period 2500 [get_ports hclk]
+
+# The layout flow reads a copy of this file from its own folder, and then takes common.sdc from the project.
+set common [file join [file dirname [info script]] common.sdc]
+if {![file exists $common]} {
+  set common constraints/common.sdc
+}
+source $common
+
+# MODE
+# The BIST engines own every SRAM port, and scan is off.
+set_case_analysis 1 [get_ports mbist_mode]
+set_case_analysis 0 [get_ports {test_mode scan_en}]
+
+# Pipe B is tested only while powered, so the clamp register holds the clamps open. Its changes at
+# turn-on and turn-off are untimed, as in func, on the bench's clamp_change assertion.
+set_case_analysis {*}[clamp_register 1]
+
+# PORTS
+interface_delays 340 420 1100 420
