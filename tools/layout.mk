@@ -46,6 +46,7 @@ LAYOUT_VIEW_PARASITICS ?= build/signoff/views/parasitics
 # Release 1.0's abstract is rebuilt with its own script, which left M1 to M6
 # open between the pins.
 LAYOUT_VIEW_ABSTRACT ?= flow/view_abstract.tcl
+LAYOUT_VIEW_IR ?= runs
 LAYOUT_VIEWS_CHECKED ?= 1
 
 # The repair after routing reads sign-off's parasitics of the final layout, SS
@@ -250,7 +251,7 @@ layout-views:
 	cp -p $(LAYOUT_RESULTS)/6_final.gds $(LAYOUT_VIEWS)/smilax_bie.gds
 	cp -p upf/smilax_bie.upf $(LAYOUT_VIEWS)/smilax_bie.upf
 	python3 scripts/scan_chains.py $(LAYOUT_RESULTS)/scan_chains.txt $(LAYOUT_RESULTS)/6_final.v $(LAYOUT_VIEWS)
-	cp -p runs/ir_VDD.png runs/ir_VDD_SW.png runs/ir_VSS.png $(LAYOUT_VIEWS)/
+	cp -p $(LAYOUT_VIEW_IR)/ir_VDD.png $(LAYOUT_VIEW_IR)/ir_VDD_SW.png $(LAYOUT_VIEW_IR)/ir_VSS.png $(LAYOUT_VIEWS)/
 	$(if $(filter 1,$(LAYOUT_VIEWS_CHECKED)),$(MAKE) layout-views-check)
 
 # The abstract and the timing views are committed under views/, and sign-off
@@ -371,7 +372,7 @@ LAYOUT_FAST = LAYOUT_VARIANT=fast LAYOUT_NETLIST=$(SYNTH_FAST_NETLIST) LAYOUT_SD
   LAYOUT_REPAIR_SDC=constraints/flow_fast.sdc LAYOUT_FLOW_ARGS=FLOW_SPARE_GROUPS=$(ECO_SPARE_GROUPS) \
   LAYOUT_PICTURE=$(LAYOUT_WORK)/layout_fast_placed.png
 
-.PHONY: layout-fast-place layout-fast-grt layout-fast-route
+.PHONY: layout-fast-place layout-fast-grt layout-fast-route layout-fast-eco layout-fast-views layout-fast-pictures
 
 layout-fast-place: $(SYNTH_FAST_NETLIST)
 	$(MAKE) layout $(LAYOUT_FAST)
@@ -385,3 +386,19 @@ layout-fast-grt:
 
 layout-fast-route:
 	$(MAKE) layout-route layout-final layout-gds $(LAYOUT_FAST)
+
+# The repair on sign-off's parasitics of the routed layout, and the views on
+# sign-off's parasitics of the result, with the fast part's drop maps.
+layout-fast-eco:
+	$(MAKE) layout-eco $(LAYOUT_FAST) LAYOUT_ECO_PARASITICS=$(FAST_ECO_PARASITICS)
+
+layout-fast-views:
+	$(MAKE) layout-views $(LAYOUT_FAST) LAYOUT_VIEWS=$(FAST_VIEWS) LAYOUT_VIEW_PARASITICS=$(FAST_VIEW_PARASITICS) \
+	  LAYOUT_VIEW_IR=$(FAST_RUNS)
+
+# The routed layout's pictures.
+layout-fast-pictures:
+	$(MAKE) layout-picture $(LAYOUT_FAST) LAYOUT_PICTURE_DEF=6_final.def LAYOUT_PICTURE=$(FAST_RUNS)/layout_final.png
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(LAYOUT_WORK)/results/asap7/smilax_bie/fast/6_final.def \
+	  LAYOUT_PICTURE=$(LAYOUT_WORK)/layout_fast_routed.png LAYOUT_PICTURE_VIEW=routing openroad -no_init -exit flow/picture.tcl
+	convert $(LAYOUT_WORK)/layout_fast_routed.png -resize 800x -colors 64 $(FAST_RUNS)/layout_routed.png
