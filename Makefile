@@ -28,10 +28,14 @@ SIGNOFF_METAL_CONFIG = signoff/smilax_bie_metal.toml
 # release 1.2's with clk at a period and a target of 0.8 ns.
 FAST_SOURCE = build/fast_source
 SIGNOFF_FAST_CONFIG = signoff/smilax_bie_fast.toml
+FAST_ECO_PARASITICS = build/signoff/fast/parasitics
+FAST_VIEWS = build/views_fast
+FAST_VIEW_PARASITICS = build/signoff/views_fast/parasitics
+FAST_RUNS = runs/fast
 
 include $(wildcard tools/*.mk)
 
-.PHONY: early bench function function-1.0 function-1.1 function-fast eco-source metal-source fast-source signoff release-1.0 release-1.1 release-1.0-views release-1.1-views release-1.2-check release-1.0-synth-check release-1.0-place-check signoff-checks spare-groups spare-groups-bad metal-nets-bad ir-maps ir-maps-cases views-check views-check-bad pin-map pin-map-cases \
+.PHONY: early bench function function-1.0 function-1.1 function-fast eco-source metal-source fast-source signoff release-1.0 release-1.1 release-1.0-views release-1.1-views release-1.2-check release-1.3 release-1.3-check release-1.0-synth-check release-1.0-place-check signoff-checks signoff-checks-fast spare-groups spare-groups-bad metal-nets-bad ir-maps ir-maps-cases sta-classes-cases views-check views-check-bad pin-map pin-map-cases \
   layout-picture-labelled ci clean
 
 # SIGN-OFF
@@ -117,7 +121,22 @@ signoff:
 	$(MAKE) layout-metal
 	signoff run $(SIGNOFF_METAL_CONFIG) --only parasitics --out build/signoff/views
 	$(MAKE) layout-views layout-picture-routed layout-picture-labelled
+	$(MAKE) release-1.3
 	$(MAKE) signoff-checks
+
+# RELEASE 1.3
+# The speed grade from its own synthesis: placed and judged, tree and global
+# route judged, routed to GDS, repaired on sign-off's parasitics, and its views
+# on sign-off's parasitics of the result.
+release-1.3:
+	$(MAKE) synth-fast $(FAST_SOURCE)/design.json
+	$(MAKE) layout-fast-place
+	$(MAKE) layout-fast-grt
+	$(MAKE) layout-fast-route
+	signoff run $(SIGNOFF_FAST_CONFIG) --only parasitics --out $(dir $(FAST_ECO_PARASITICS))
+	$(MAKE) layout-fast-eco
+	signoff run $(SIGNOFF_FAST_CONFIG) --only parasitics --out $(dir $(FAST_VIEW_PARASITICS))
+	$(MAKE) layout-fast-views layout-fast-pictures
 
 # RELEASE 1.0
 # Release 1.0's layout (run r8) from the frozen RTL: placed, routed and repaired
@@ -144,6 +163,10 @@ release-1.1:
 release-1.2-check:
 	cd $(LAYOUT_WORK)/results/asap7/smilax_bie/metal && sha256sum -c $(CURDIR)/release/1.2/layout.sha256
 
+# Release 1.3's layout (run r11) against the signed-off one.
+release-1.3-check:
+	cd $(LAYOUT_WORK)/results/asap7/smilax_bie/fast && sha256sum -c $(CURDIR)/release/1.3/layout.sha256
+
 # Each release's hand-off views, rebuilt from its own layout, and its own
 # configuration's check of the committed ones. Release 1.0's abstract leaves M1
 # to M6 open between the pins, which the read-back check of later releases
@@ -166,18 +189,35 @@ release-1.0-synth-check:
 release-1.0-place-check:
 	cd $(ECO_START) && grep ' 3_place.def$$' $(CURDIR)/release/1.0/layout.sha256 | sha256sum -c
 
+# Both parts: release 1.2's standard part and release 1.3's fast one, each
+# with the whole sign-off, the netlist runs, the scan shift of every chain, the
+# target check, the drop maps and the spare groups. The fast part's drop maps
+# take every current 1.05 times for the clock (scripts/ir_maps.py).
+FAST_CHECKS = LAYOUT_VARIANT=fast NETSIM_WORK=build/netsim_fast IR_FOLDER=build/signoff/smilax_bie_fast/ir \
+  IR_MAPS=$(FAST_RUNS) IR_ARGS="--clock-scale 1.05" SPARE_GROUPS_TABLE=$(FAST_RUNS)/spare_groups.csv
+
 signoff-checks:
 	status=0; \
 	signoff run $(SIGNOFF_METAL_CONFIG) $(SIGNOFF_RECORD) || status=1; \
 	$(MAKE) -k netsim check-targets ir-maps bench-probes spare-groups || status=1; \
 	cp runs/ir_VDD.png runs/ir_VDD_SW.png runs/ir_VSS.png $(LAYOUT_VIEWS)/ || status=1; \
+	$(MAKE) signoff-checks-fast || status=1; \
+	exit $$status
+
+signoff-checks-fast:
+	status=0; \
+	signoff run $(SIGNOFF_FAST_CONFIG) $(SIGNOFF_RECORD) || status=1; \
+	$(MAKE) -k netsim check-targets ir-maps spare-groups $(FAST_CHECKS) || status=1; \
+	cp $(FAST_RUNS)/ir_VDD.png $(FAST_RUNS)/ir_VDD_SW.png $(FAST_RUNS)/ir_VSS.png $(FAST_VIEWS)/ || status=1; \
 	exit $$status
 
 # SPARE CELLS
 # The spare groups of the final layout by place, for the plan. A group that
 # lacks a kind fails.
+SPARE_GROUPS_TABLE ?= runs/spare_groups.csv
+
 spare-groups:
-	python3 scripts/spare_groups.py $(NETSIM_DEF) runs/spare_groups.csv
+	python3 scripts/spare_groups.py $(NETSIM_DEF) $(SPARE_GROUPS_TABLE)
 
 spare-groups-bad:
 	mkdir -p build/spare_cases
@@ -194,13 +234,24 @@ metal-nets-bad:
 	grep -q 'FAIL net no_such_net is not in' build/spare_cases/metal_nets.log
 	grep -q 'FAIL net spare_net has no routing' build/spare_cases/metal_nets.log
 
+# ENDPOINT CLASSES
+# A small table is grouped by class, and a table with a slack that is not a
+# number fails.
+sta-classes-cases:
+	mkdir -p build/sta_cases
+	python3 scripts/sta_classes.py tests/cases/sta_endpoints_small.tsv > build/sta_cases/small.txt
+	grep -qP '^-3.5\t1\t1\t1\tu_pipe_\*.g_lane\[\*\].u_lane\tport copy_a_data\t' build/sta_cases/small.txt
+	! python3 scripts/sta_classes.py tests/cases/sta_endpoints_bad.tsv > build/sta_cases/bad.txt
+	grep -q "FAIL line 3: slack 'not-a-number' is not a number" build/sta_cases/bad.txt
+
 # DROP MAPS
 # One picture a supply from sign-off's drop analysis, into runs/.
 IR_FOLDER ?= build/signoff/smilax_bie_metal/ir
 IR_MAPS ?= runs
+IR_ARGS ?=
 
 ir-maps:
-	python3 scripts/ir_maps.py $(IR_FOLDER) $(NETSIM_DEF) $(IR_MAPS)
+	python3 scripts/ir_maps.py $(IR_FOLDER) $(NETSIM_DEF) $(IR_MAPS) $(IR_ARGS)
 
 # A small case draws, and a file without a voltage column fails.
 ir-maps-cases:
@@ -208,6 +259,11 @@ ir-maps-cases:
 	rm -rf build/ir_cases/bad && mkdir -p build/ir_cases/bad
 	cp tests/cases/ir_bad_columns.voltage.csv build/ir_cases/bad/VDD.voltage.csv
 	! python3 scripts/ir_maps.py build/ir_cases/bad tests/cases/ir_small/small.def build/ir_cases/bad --nets VDD
+	python3 scripts/ir_maps.py tests/cases/ir_small tests/cases/ir_small/small.def build/ir_cases/scaled --nets VDD \
+	  --clock-scale 1.05 > build/ir_cases/scaled.log
+	grep -q 'at 1.25 times, all currents x 1.05 for the clock' build/ir_cases/scaled.log
+	! python3 scripts/ir_maps.py tests/cases/ir_small tests/cases/ir_small/small.def build/ir_cases/scaled --nets VDD \
+	  --clock-scale 0.5
 
 # COMMITTED VIEWS
 # The committed abstract and timing views against the synthesized netlist, whose

@@ -9,7 +9,9 @@ to R23 were found by reading the constraints, records and bench of the signed-of
 layout r7 against the interface. R24 and R25 were found in the review of release
 1.0, and R26 lists the risks of the expired-descriptor change of release 1.1. R27
 was found in the review of release 1.1, and R28 lists the risks of the metal-only
-pass-bit change of release 1.2. Bench runs are named by their ``+test`` argument.
+pass-bit change of release 1.2. R29 was found in the review of release 1.2, and
+R30 lists the risks of release 1.3's 1.25 GHz speed grade. Bench runs are named
+by their ``+test`` argument.
 
 .. list-table::
    :header-rows: 1
@@ -296,4 +298,35 @@ pass-bit change of release 1.2. Bench runs are named by their ``+test`` argument
        bit set on one pipe; sign-off's ``equiv``, ``clocks`` (clock slew and
        skew at the two leaves), ``slack`` and ``electrical`` on layout r10,
        recorded in its run record
-
+   * - R29
+     - Release 1.2's release run listed ``lock`` as not applicable, because the
+       fresh clone that it ran in had no lock beside it, so its record does not
+       show the lock check.
+     - moderate
+     - A release run is made in a fresh clone that has the lock beside it, so
+       that ``lock`` passes rather than being not applicable, and the run
+       record shows it passing.
+     - ``signoff run signoff/smilax_bie_fast.toml --release`` in a fresh clone
+       beside the lock, recorded in the release 1.3 run record
+   * - R30
+     - The speed grade's own risks at 800 ps. The lane's issue decision against
+       ``copy_*_ready`` has 380 ps less the uncertainty. The 256-bit word from
+       a bitmap bank to the lane's header register crosses the SRAM's own
+       clock branch and the lane's. The register read path held release 1.2's
+       worst slack. Hold at FF tightens as the SLVT share rises. The AHB
+       crossing's bounds follow the core period (one ``clk`` period from
+       ``hclk``), so they shrink with it. Drop and power rise with the clock.
+     - serious
+     - A new synthesis and layout at 800 ps on release 1.0's floorplan, judged
+       at placement and at global route; the SRAMs hang on leaves of the
+       register tree as before; the repair keeps 10 ps of hold margin; the
+       crossing's bound is one period of the capturing clock, by the same
+       constraint line; the drop maps count every current 1.05 times for the
+       SRAMs' power at the faster clock.
+     - sign-off ``slack`` in every mode at SS, TT and FF on layout r11 (the
+       issue decision ``copy_a_ready[1]`` to ``credit[1]`` is the worst setup
+       path, +40.7 ps), our endpoint classes at 800 ps (``make layout-sta``,
+       the bitmap-bank and register-read classes among them), hold at FF
+       (+10.0 ps) with the SLVT share of the target check, sign-off
+       ``constrained`` and ``exceptions`` (the crossing bounds), sign-off
+       ``power`` and ``ir`` and our drop maps, all in the run record of r11

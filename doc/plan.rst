@@ -622,3 +622,101 @@ flops. Groups ``spare_ao_02`` and ``spare_ao_04``, beside the register file's
 write decode, are the most used, and the table in section Spare cells gives
 each group's free kinds.
 
+
+Release 1.3 speed grade
+-----------------------
+
+The chip's fast bin runs its engines at 1.25 GHz (800 ps), which gives the
+forwarding pipeline headroom over the two cycles per minimum-size packet of the
+1.19 GHz part. Release 1.3 is release 1.2's function implemented afresh for
+that clock: its own synthesis, placement, clock trees and routing, in the same
+outline with the same pins in the same order, so that the chip's top level
+takes it in release 1.2's slot. Release 1.2 stays the standard part.
+
+The speed grade has its own sign-off configuration,
+``signoff/smilax_bie_fast.toml``, with the same limits. Its design file is
+release 1.2's with ``clk`` at a period and a target of 0.8 ns, which make
+writes into ``build/fast_source``; sign-off's ``sdc`` check then holds every
+mode's constraints to 800 ps, and the bench of release 1.2, unchanged, runs at
+800 ps. The constraints of ``func``, ``func_b_off`` and ``mbist`` are release
+1.2's with ``clk`` at 800 ps (``constraints/*_fast.sdc``); ``hclk`` stays at
+400 MHz and scan shift at 100 MHz. The port budgets stay in absolute terms
+(340 ps on the west edge, 420 ps on the east, 1.1 ns on AHB-Lite), so the
+block's share shrinks to 460 ps after a descriptor input and 380 ps before a
+copy output, and the lane's issue decision against ``copy_*_ready`` has 380 ps
+less the 25 ps of uncertainty. Its ``[frozen]`` table holds layout r10's ports,
+pins, pin order and outline.
+
+Where release 1.2 stands at 800 ps
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Layout r10 timed at 800 ps by our own run (``make layout-sta
+LAYOUT_VARIANT=metal``, OpenROAD on r10's final database with sign-off's SS
+extraction and ``constraints/func_fast.sdc``, clocks propagated and port
+budgets from the mean arrival as in sign-off): worst setup slack -26.8 ps, 182
+endpoints short of 800 ps, 1,289 within 40 ps and 2,504 within 100 ps. The
+classes short of it, by launching and capturing unit, are the plan of the
+work:
+
+.. list-table::
+   :header-rows: 1
+
+   * - class (from, to)
+     - worst (ps)
+     - short / within 40 ps
+     - cause in r10
+   * - register read-back: ``u_bridge`` address to ``u_regs.rsp_rdata``
+     - -26.8
+     - 1 / 2
+     - the read-back of ``PIPE_ENABLE`` bits 5:4 was mended by two spare gates
+       (an inverter and an OAI21 of group ``spare_ao_04``, 55 ps into a 126-ps
+       slew) behind the 12-level address decode of release 1.0
+   * - table ports' read-data mux: ``u_table.state`` to ``u_table.rsp_rdata``
+     - -26.5
+     - 14 / 44
+     - release 1.1's ECO cells on this mux keep the synthesis's sizes: an
+       OA332x1 drives 17 fF with a 206-ps slew (148 ps), and the mux's select
+       fans out to 30 loads
+   * - lanes to ``copy_a_data``
+     - -25.9
+     - 163 / 688
+     - a port path: the select register is clocked 411 ps late (5% OCV) against
+       the mean arrival's early 347 ps, so 64 ps of the 380-ps share go to the
+       clock; three repeaters fan the select out to the AO222 muxes, and an
+       HB1xp67 port buffer takes 63 ps into 6 fF
+   * - lanes to ``copy_b_data``
+     - -9.0
+     - 1 / 465
+     - the same paths of pipe B, through the clamps
+   * - ``copy_a_ready`` to ``u_lane.credit``
+     - -2.7
+     - 2 / 20
+     - the issue decision: a hold buffer (36 ps) and the credit adder behind
+       the port
+   * - ``u_regs.power_force`` to ``copy_b_valid``
+     - -1.8
+     - 1 / 2
+     - the forced-drop gating through the clamp to the east edge
+
+Close to it: the descriptor valid inputs into ``u_desc`` and ``u_counters``
+(+3.2 to +13.2 ps), and the walker to the BIFT SRAM's address (+5.4 ps), on
+which six hold buffers (170 ps at SS) pad the SRAM's 50-ps hold.
+
+The fixes, each at its cause:
+
+- synthesis at 800 ps (``make synth-fast``), so the decode, the read mux and
+  the lanes' output muxes are built and sized for the new clock, not mended or
+  copied from an 840-ps netlist;
+- the same floorplan and pins as release 1.0, judged at placement (ideal
+  clocks, scan flops, clock gates, OCV and uncertainty in, within 5% of the
+  period) and at global route before any detailed route;
+- the flow's repair against the 800-ps constraints after placement, after the
+  tree and after global routing, and on sign-off's parasitics after routing,
+  with the same margins as release 1.0 (10 ps setup and hold);
+- the spare groups of release 1.1 placed by the flow after global placement
+  (``flow/spares.tcl``), 48 groups, 27 always-on and 21 in pipe B, so that the
+  fast part can take metal fixes too.
+
+Threshold voltage, useful skew, macro moves and RTL changes were held back for
+the classes that these leave short; none was needed (run record
+``runs/layout_r11.rst``).

@@ -104,7 +104,7 @@ proc create_spares {spare_groups with_flop list_file} {
           }
         }
         if {$suffix eq "tie"} {
-          set tie_net [odb::dbNet_create $block ${name}_tie]
+          set tie_net [odb::dbNet_create $block ${name}_tie_L]
           [$inst findITerm L] connect $tie_net
         } else {
           foreach iterm [$inst getITerms] {

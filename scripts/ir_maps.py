@@ -8,7 +8,14 @@ from no drop to the limit at 1.25 times peak power (3% of the supply), with the
 drop at the workload's power multiplied by 1.25, since static drop is linear in
 current. It prints each net's worst cell at both powers.
 
-    scripts/ir_maps.py IR_FOLDER DEF OUT_FOLDER [--supply 0.7] [--nets VDD VDD_SW VSS]
+Sign-off runs the workload at the SDC's clock period, so the logic's power
+follows the clock, but each SRAM's power is the specification's fixed figure
+for the 1.19 GHz part. For a faster part, --clock-scale multiplies every drop
+by the ratio of the clocks (0.84 / 0.80 = 1.05 for the 1.25 GHz speed grade):
+the SRAMs' share then follows the clock, and the logic's, already at the new
+clock, is counted 5% high, so the maps are an upper bound.
+
+    scripts/ir_maps.py IR_FOLDER DEF OUT_FOLDER [--supply 0.7] [--nets VDD VDD_SW VSS] [--clock-scale 1.0]
 
 It fails when a net's file is missing, has no voltage column or no cell rows,
 or when a voltage is not a number.
@@ -116,7 +123,12 @@ def main():
     parser.add_argument("out_folder")
     parser.add_argument("--supply", type=float, default=0.7)
     parser.add_argument("--nets", nargs="+", default=["VDD", "VDD_SW", "VSS"])
+    parser.add_argument("--clock-scale", type=float, default=1.0)
     arguments = parser.parse_args()
+    if not 1.0 <= arguments.clock_scale <= 2.0:
+        fail(f"--clock-scale {arguments.clock_scale} is outside 1 to 2")
+    factor = PEAK_FACTOR * arguments.clock_scale
+    scaled = f", all currents x {arguments.clock_scale:g} for the clock" if arguments.clock_scale != 1.0 else ""
 
     die, regions = read_def(arguments.def_file)
     width = int(round((die[2] - die[0]) * PIXELS_PER_UM))
@@ -135,7 +147,7 @@ def main():
         columns = np.clip(((xs - die[0]) / BIN_UM).astype(int), 0, bins_x - 1)
         lines = np.clip(((ys - die[1]) / BIN_UM).astype(int), 0, bins_y - 1)
         bins = np.full((bins_y, bins_x), -1.0)
-        np.maximum.at(bins, (bins_y - 1 - lines, columns), drops * PEAK_FACTOR)
+        np.maximum.at(bins, (bins_y - 1 - lines, columns), drops * factor)
         scale = int(round(PIXELS_PER_UM * BIN_UM))
         grid = np.kron(bins, np.ones((scale, scale)))[:height, :width]
         if grid.shape != (height, width):
@@ -152,8 +164,8 @@ def main():
         write_png(raw, picture)
         worst = int(np.argmax(drops))
         text = (f"{net}: worst {drops[worst] * 1e3:.2f} mV ({100 * drops[worst] / arguments.supply:.2f}%) "
-                f"at the workload's power, {PEAK_FACTOR * drops[worst] * 1e3:.2f} mV "
-                f"({PEAK_FACTOR * 100 * drops[worst] / arguments.supply:.2f}%) at {PEAK_FACTOR} times, "
+                f"at the workload's power, {factor * drops[worst] * 1e3:.2f} mV "
+                f"({factor * 100 * drops[worst] / arguments.supply:.2f}%) at {PEAK_FACTOR} times{scaled}, "
                 f"at {rows[worst][0]} ({rows[worst][1]:.1f}, {rows[worst][2]:.1f}); {len(rows)} pins")
         print(f"ir_maps: {text}")
         picture_path = out / f"ir_{net}.png"
@@ -161,11 +173,11 @@ def main():
                         "-gravity", "east", "-splice", "90x0",
                         "-font", "DejaVu-Sans", "-fill", "black", "-pointsize", "13",
                         "-gravity", "northwest", "-annotate", "+6+4",
-                        f"Static drop on {net} at {PEAK_FACTOR} times the workload's power, "
+                        f"Static drop on {net} at {PEAK_FACTOR} times the workload's power{scaled}, "
                         f"worst pin per um2; fence of pipe B in magenta",
                         "-annotate", "+6+22",
-                        f"worst {PEAK_FACTOR * drops[worst] * 1e3:.2f} mV "
-                        f"({PEAK_FACTOR * 100 * drops[worst] / arguments.supply:.2f}% of {arguments.supply} V)",
+                        f"worst {factor * drops[worst] * 1e3:.2f} mV "
+                        f"({factor * 100 * drops[worst] / arguments.supply:.2f}% of {arguments.supply} V)",
                         "-gravity", "northeast", "-annotate", "+4+44",
                         f"{full_scale * 1e3:.1f} mV\n(3%)",
                         "-gravity", "southeast", "-annotate", "+4+4", "0 mV",
