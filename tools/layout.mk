@@ -46,7 +46,6 @@ LAYOUT_VIEW_PARASITICS ?= build/signoff/views/parasitics
 # Release 1.0's abstract is rebuilt with its own script, which left M1 to M6
 # open between the pins.
 LAYOUT_VIEW_ABSTRACT ?= flow/view_abstract.tcl
-LAYOUT_VIEW_IR ?= runs
 LAYOUT_VIEWS_CHECKED ?= 1
 
 # The repair after routing reads sign-off's parasitics of the final layout, SS
@@ -228,8 +227,9 @@ layout-metal: layout-metal-patch
 # HAND-OFF VIEWS
 # Each mode's constraints with the tree, then each corner's timing view in a
 # session of its own on sign-off's extraction of that corner, the abstract with
-# the M7 bands open, and copies of the netlist, parasitics, GDS, power intent,
-# scan chains and drop maps.
+# the M7 bands open, and copies of the netlist, parasitics, GDS, power intent
+# and scan chains. The drop maps follow after the whole sign-off
+# (signoff-checks).
 layout-views:
 	mkdir -p $(LAYOUT_VIEWS)
 	for view in $(LAYOUT_VIEW_CORNERS); do \
@@ -251,7 +251,6 @@ layout-views:
 	cp -p $(LAYOUT_RESULTS)/6_final.gds $(LAYOUT_VIEWS)/smilax_bie.gds
 	cp -p upf/smilax_bie.upf $(LAYOUT_VIEWS)/smilax_bie.upf
 	python3 scripts/scan_chains.py $(LAYOUT_RESULTS)/scan_chains.txt $(LAYOUT_RESULTS)/6_final.v $(LAYOUT_VIEWS)
-	cp -p $(LAYOUT_VIEW_IR)/ir_VDD.png $(LAYOUT_VIEW_IR)/ir_VDD_SW.png $(LAYOUT_VIEW_IR)/ir_VSS.png $(LAYOUT_VIEWS)/
 	$(if $(filter 1,$(LAYOUT_VIEWS_CHECKED)),$(MAKE) layout-views-check)
 
 # The abstract and the timing views are committed under views/, and sign-off
@@ -393,8 +392,7 @@ layout-fast-eco:
 	$(MAKE) layout-eco $(LAYOUT_FAST) LAYOUT_ECO_PARASITICS=$(FAST_ECO_PARASITICS)
 
 layout-fast-views:
-	$(MAKE) layout-views $(LAYOUT_FAST) LAYOUT_VIEWS=$(FAST_VIEWS) LAYOUT_VIEW_PARASITICS=$(FAST_VIEW_PARASITICS) \
-	  LAYOUT_VIEW_IR=$(FAST_RUNS)
+	$(MAKE) layout-views $(LAYOUT_FAST) LAYOUT_VIEWS=$(FAST_VIEWS) LAYOUT_VIEW_PARASITICS=$(FAST_VIEW_PARASITICS)
 
 # The routed layout's pictures.
 layout-fast-pictures:
