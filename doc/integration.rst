@@ -437,7 +437,7 @@ Views
    * - drop maps at 1.25 times peak
      - ``ir_VDD.png``, ``ir_VDD_SW.png``, ``ir_VSS.png``
 
-The committed views in ``views/`` are the current hand-off, release 1.2's.
+The committed views in ``views/`` are the standard part's hand-off, release 1.2's.
 Release 1.2 changed no pin, so its abstract is release 1.1's byte for byte,
 and its timing views differ from release 1.1's only in the delays of the
 rewired paths. Releases 1.0 and 1.1 keep their own views in
@@ -454,3 +454,47 @@ libraries alone. The timing views carry the functional arcs only. The top times
 a mode with pipe B off on the ``func`` views, with case analysis 0 on
 ``copy_b_valid``, ``copy_b_data`` and ``desc_b_ready``, which the clamps hold
 (``views/README.md`` gives the comparison behind that rule).
+
+Two speed bins
+--------------
+
+The chip takes the block in one slot in two bins. Release 1.2 (layout r10) is
+the standard part, at 1.19 GHz (840 ps); release 1.3 (layout r11) is the fast
+part, at 1.25 GHz (800 ps), with the same function and registers, built afresh
+from its own synthesis in the same outline, with the same ports, pins, pin
+order, bumps, M7 bands and supply pins, which sign-off's ``[frozen]`` check of
+``signoff/smilax_bie_fast.toml`` holds against r10. The pin and bump tables
+above hold for both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bin
+     - release, layout
+     - committed views
+     - built views
+   * - standard, 1.19 GHz
+     - 1.2, r10
+     - ``views/``
+     - ``build/views``
+   * - fast, 1.25 GHz
+     - 1.3, r11
+     - ``views/fast/``
+     - ``build/views_fast``
+
+A top level of the fast bin reads the fast part's abstract, timing views and
+constraints (``clk`` at 800 ps; ``hclk`` at 400 MHz and scan shift at 100 MHz
+as before) and nothing of the standard part's: the two parts' cells, trees and
+wires differ, so their timing arcs, netlist, GDS, SPEFs and scan chain order
+differ too (24 chains in both, of up to 486 flops in r11). The port budgets
+are the same in absolute terms, 340 ps on the west edge, 420 ps on the east
+and 1.1 ns on AHB-Lite, so the classifier and the buffer manager keep their
+own delays and the block's share shrinks by the 40 ps of the period. Figures
+of the fast part, from the sign-off of r11 (``runs/layout_r11.rst``): setup
++40.7 ps at SS, hold +10.0 ps at FF, port registers within 12.3 ps of the mean
+arrival, clock slew 29.8 ps, power 134.2 mW at TT on the workload, static drop
+at 1.25 times peak 1.64%, 1.37% and 1.52% on VDD, VDD_SW and VSS with every
+current 1.05 times for the SRAMs' power at the faster clock. The fast part
+carries its own 48 spare groups, placed by its flow, for metal fixes of its
+own.
+

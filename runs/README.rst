@@ -157,6 +157,17 @@ out) and the SRAMs, with its share of the core.
      - 0
      - 27,650 (52.7%)
      - ``layout_r10.rst``
+   * - r11
+     - 39,690
+     - 263.4 x 203.0
+     - release 1.3's speed grade at 800 ps, from synthesis to GDS, signed off
+     - +40.7
+     - 0
+     - +10.0
+     - 148
+     - 0
+     - 27,795 (53.5%)
+     - ``layout_r11.rst``
 
 ``layout_outline.rst`` derives the outline and describes the floorplan.
 Run r9 is no new layout but the functional ECO of release 1.1 on r8's routed
@@ -169,9 +180,13 @@ and with its wires, ``layout_labelled.png`` its SRAMs, fence, clamp column and
 pin groups, and ``ir_VDD.png``, ``ir_VDD_SW.png`` and ``ir_VSS.png`` its static
 drop at 1.25 times peak power. ``spare_groups.csv`` lists r10's spare-cell
 groups by place, with the kinds that each group used and those still free.
-``signoff.csv`` holds the figures of the last whole sign-off run of each
-configuration, ``smilax_bie`` for release 1.0 (r8), ``smilax_bie_eco`` for
-release 1.1 (r9) and ``smilax_bie_metal`` for release 1.2 (r10).
-``release_1.0.rst``, ``release_1.1.rst`` and ``release_1.2.rst`` record the
-release builds of r8, r9 and r10 from a fresh clone and their ``--release``
-sign-off runs.
+Run r11 is release 1.3's fast part, a new layout at 800 ps (its WNS and hold
+are at 800 ps, the others' at 840 ps), and its area share is sign-off's;
+``fast/`` holds its pictures (``layout_final.png``, ``layout_routed.png``, the
+drop maps at 1.25 times peak with every current 1.05 times for the faster
+clock) and its spare table. ``signoff.csv`` holds the figures of the last whole
+sign-off run of each configuration, ``smilax_bie`` for release 1.0 (r8),
+``smilax_bie_eco`` for release 1.1 (r9), ``smilax_bie_metal`` for release 1.2
+(r10) and ``smilax_bie_fast`` for release 1.3 (r11). ``release_1.0.rst`` to
+``release_1.3.rst`` record the release builds of r8 to r11 from a fresh clone
+and their ``--release`` sign-off runs.

@@ -11,6 +11,70 @@ SRAMs and about 38,900 cells at synthesis.
 
 ![Layout r10: SRAMs, pipe-B fence on VDD_SW, clamp column and pin groups](runs/layout_labelled.png)
 
+## Release 1.3
+
+Release 1.3 is a 1.25 GHz speed grade of release 1.2 for the chip's fast bin:
+release 1.2's function, judged by release 1.2's bench unchanged, implemented
+afresh for `clk` at 800 ps in the same outline with the same ports, pins and
+pin order, so that the chip's top level takes it in release 1.2's slot.
+Release 1.2 stays the standard part at 1.19 GHz, and releases 1.0 to 1.2 stay
+buildable by their own targets.
+
+- its configuration `signoff/smilax_bie_fast.toml` reads a design file that
+  make writes into `build/fast_source`: release 1.2's, with `clk` at a period
+  and a target of 0.8 ns, so sign-off's `sdc` check holds every mode to
+  800 ps and the bench runs at 800 ps; release 1.2's 840-ps constraints fail
+  that check under it (`runs/layout_r11.rst`);
+- the constraints of `func`, `func_b_off` and `mbist` are release 1.2's with
+  `clk` at 800 ps (`constraints/*_fast.sdc`), with the port budgets unchanged
+  in absolute terms; `hclk` and scan shift are as before;
+- `[frozen]` holds layout r10's ports, pins, pin order and outline;
+- `make release-1.3` synthesizes at 800 ps, places on release 1.0's floorplan
+  with release 1.1's 48 spare groups placed by the flow, builds the tree,
+  routes, repairs on sign-off's parasitics and writes the views into
+  `build/views_fast` (committed in `views/fast/`), and `make signoff` now
+  signs off both parts;
+- `doc/plan.rst` (section Release 1.3 speed grade) times r10 at 800 ps with our
+  own run (`make layout-sta`: -26.8 ps, 182 endpoints short, six classes) and
+  gives each class's cause and fix; `doc/design_review.rst` adds R29 (a release
+  run is made beside the lock) and R30 (the speed grade's own risks);
+  `doc/integration.rst` says which views serve which bin.
+
+One attempt closed 800 ps: synthesis and repair for the new clock on the
+unchanged floorplan (layout r11, `runs/layout_r11.rst`). No RTL change was
+needed, so no third patch stands in `eco/`.
+
+Targets of the fast part, layout r11: sign-off of the working build at commit
+424337c and our own runs on its final netlist and layout.
+
+| target | limit | measured | run, commit |
+|---|---|---|---|
+| core clock at SS, 5% OCV | 800 ps | +40.7 ps setup slack, worst over every mode (`copy_a_ready[1]` to the lane's credit) | sign-off, layout r11, 424337c |
+| hold at SS, TT and FF, every mode | no violation | +16.5, +12.4, +10.0 ps | sign-off, layout r11, 424337c |
+| scan shift, scan enable and capture at 100 MHz | timed, no violation | setup +3.76 ns, hold as above | sign-off mode `shift`, layout r11, 424337c |
+| port registers near the mean clock arrival | 40 ps | 12.3 ps at SS | sign-off, layout r11, 424337c |
+| clock slew | 60 ps | 29.8 ps at TT | sign-off, layout r11, 424337c |
+| copies per 1000 cycles, four lanes, line rate | at least 3990 | 4000 | bench `workload` at 800 ps, sign-off, 424337c |
+| descriptor to first copy, idle pipe | at most 8 cycles | 7 | bench `latency` at 800 ps, sign-off, 424337c |
+| ports, pins, pin order and outline of r10 | no change | no change | sign-off `frozen`, layout r11, 424337c |
+| final layout equal to the synthesized RTL | proved | proved | sign-off `equiv`, layout r11, 424337c |
+| spare cells for metal fixes | release 1.1's groups | 48 groups, 480 cells, none used | `make spare-groups`, layout r11, 424337c |
+| SLVT share of cells | at most 32% | 16.4% (8,150 of 49,691 cells) | `make check-targets`, layout r11, 424337c |
+| utilization, cells and SRAMs over the core | 52% | 53.0% (target check), 53.5% (sign-off) | layout r11, 424337c |
+| outline | about 1.3:1; die area 52,400 to 54,500 um2 | 263.358 x 203.040 um (1.30:1), 53,472 um2 | sign-off `goals`, layout r11, 424337c |
+| static IR drop at 1.25 times peak power at 1.25 GHz | at most 3% | 1.64% VDD, 1.37% VDD_SW, 1.52% VSS (every current 1.05 times for the SRAMs' power; estimate) | sign-off `ir` x 1.25 x 1.05, layout r11, 424337c |
+| power at TT, workload | beside release 1.2's 131.4 mW | 134.2 mW | sign-off `power`, layout r11, 424337c |
+| bumps at 50 um, VDD_SW only over pipe B; a third of M7 reserved | as planned | 12 VDD, 8 VDD_SW, 20 VSS bumps; 31.6% of M7 tracks in bands, no wire of ours in them | `make check-targets`, layout r11, 424337c |
+| synthesized cells | at most 100,000 | 39,690 | sign-off, 424337c |
+| scan chain length | about 500 flops | up to 486 (always-on and pipe B), 113 (AHB) | layout r11, 424337c |
+| scan shift through every chain, final netlist | pass | 24 of 24 chains | `make netsim`, layout r11, 424337c |
+| four-state simulations and memory BIST on the final netlist | no unknown, pass | functional, shift, power-on, reset and BIST runs pass | `make netsim`, layout r11, 424337c |
+| bench coverage, mutants | 90%; 85% and 70% | 99.74% lines, 99.71% branches; 30 of 30, 20 of 20 | sign-off at 800 ps, 424337c |
+
+Release 1.3 is **open**: the fresh-clone build beside the lock and its
+`--release` run are under way; the record check of the working build's run
+had no rows of `smilax_bie_fast` to compare with yet.
+
 ## Release 1.2
 
 Release 1.2 adds a pass bit for each pipe, `PIPE_ENABLE` bit 4
@@ -99,9 +163,9 @@ hierarchy does not apply. Its views now stand in `release/1.1/views`, and
 passed `signoff run signoff/smilax_bie_eco.toml --only rebuilt` on this build
 (`runs/release_1.2.rst`).
 
-## Targets
+## Targets of release 1.2
 
-Release 1.2, layout r10: the whole sign-off of `make signoff` from a fresh clone
+Release 1.2, the standard part, layout r10: the whole sign-off of `make signoff` from a fresh clone
 of commit f0c93d8, and our own runs on its final netlist and layout.
 
 | target | limit | measured | run, commit |
@@ -182,9 +246,26 @@ Closed:
   where its own configuration reads them (R27);
 - the whole sign-off in every mode, the netlist simulations, the scan shift of
   every chain and our own target checks on the final layout (run r10);
-- drop maps of VDD, VDD_SW and VSS (`runs/ir_*.png`).
+- drop maps of VDD, VDD_SW and VSS (`runs/ir_*.png`);
+- release 1.3's fast part (layout r11 at 800 ps): its configuration, design
+  file and constraints, its own synthesis proved equal to the RTL, its layout
+  with spare groups, the whole sign-off in every mode (every check but
+  `record` passing in the working build), the netlist runs, the scan shift,
+  the target check, the drop maps (`runs/fast/`) and its views in
+  `views/fast/`.
 
 Open, and known weaknesses:
+
+- release 1.3's release run from a fresh clone beside the lock is not yet
+  recorded (see Release 1.3);
+- our own endpoint timing (`make layout-sta`) reads the output-port paths up
+  to 36 ps below sign-off, because its session takes the port budgets from
+  another register next to the mean arrival; it serves to compare layouts on
+  one footing, and sign-off is the judge (`runs/layout_r11.rst`);
+- sign-off's power and drop count each SRAM at the specification's fixed
+  power, which does not follow the clock: the fast part's 134.2 mW leaves out
+  the SRAMs' 5% more at 1.25 GHz (about 5 mW), and only our drop maps count it,
+  as an upper bound with every current 1.05 times;
 
 - the metal patch is found by simulation and proved by the equivalence checker
   in rounds, each adding the checker's counterexamples as vectors. The proof
@@ -250,18 +331,22 @@ The test command is:
     make ci
 
 It runs release 1.2's bench, its coverage and its mutants through the
-sign-off command, the three syntheses with their equivalence checks, release
+sign-off command, the same bench at 800 ps under release 1.3's configuration,
+the four syntheses (release 1.3's at 800 ps) with their equivalence checks, release
 1.0's synthesis and placement against run r8's byte for byte, the early
 sign-off of the placed design, the floorplan and scan checks, the wrapper bench
 and its bad cases, the committed views against the synthesized netlist, the pin
 map, and the bad cases of the floorplan check, the target check, the views
-check, the spare-group table, the metal ECO's routed-net list and the drop
-maps. `.ci/run` calls it. It passed at commit f0c93d8 in a fresh clone with an
+check, the spare-group table, the metal ECO's routed-net list, the drop
+maps and the endpoint classes. `.ci/run` calls it. It passed at commit f0c93d8 in a fresh clone with an
 empty `HOME`, 22 steps in 18 minutes beside a whole `make signoff` run, and
 again at e436887 in 15.5 minutes
 
 Other targets: `make synth` (release 1.0), `make synth-eco` (release 1.1),
-`make synth-metal` (release 1.2), `make layout` (floorplan to placed design,
+`make synth-metal` (release 1.2), `make synth-fast` (release 1.3),
+`make release-1.3` (the fast part's layout and views), `make function-fast`
+(release 1.2's bench at 800 ps), `make layout-sta` (endpoint slacks by class,
+for example `LAYOUT_VARIANT=metal` for r10 at 800 ps), `make layout` (floorplan to placed design,
 with reports, drop analysis, DEF, picture and checks), `make bench`,
 `make function` (release 1.2), `make function-1.1`, `make function-1.0`,
 `make early`. `make release-1.0` and `make release-1.1` build those releases'
@@ -269,13 +354,14 @@ layouts and check them against `release/1.0/` and `release/1.1/`;
 `make release-1.0-views` and `make release-1.1-views` rebuild their views and
 run their configurations' `rebuilt` check. `make signoff` rebuilds every result
 from a clean checkout: the layouts of releases 1.0 and 1.1, the metal ECO of
-release 1.2 on r9, the hand-off views (GDS, LEF, Liberty at each corner,
+release 1.2 on r9, its hand-off views (GDS, LEF, Liberty at each corner,
 netlist, SPEF, SDC by mode, UPF, scan chains, drop maps) in `build/views`, the
-layout pictures, the whole sign-off, the netlist simulations, the target check,
-the drop maps, the spare-group table and the wrapper bench; with
-`SIGNOFF_RECORD=--record` it renews release 1.2's rows in `runs/signoff.csv`.
-From a clean checkout it takes about 107 minutes on 12 threads
-(`runs/layout_r10.rst`). `make pin-map` prints the pins and bumps from the
+layout pictures, release 1.3's fast part from its own synthesis with its views
+in `build/views_fast`, and for both parts the whole sign-off, the netlist
+simulations, the target check, the drop maps and the spare-group table, with
+the wrapper bench once; with `SIGNOFF_RECORD=--record` it renews release 1.2's
+and release 1.3's rows in `runs/signoff.csv`. `make release-1.3-check` compares
+r11's final DEF, netlist and chain list with `release/1.3/layout.sha256`. `make pin-map` prints the pins and bumps from the
 committed abstract. `build/` holds every result and can be a link to a larger
 disk.
 
@@ -283,8 +369,9 @@ disk.
 
 The project needs the installed sign-off command, `signoff`, which checks the
 bench, coverage, mutants, equivalence, crossings, timing in every mode, layout,
-power and drop, DRC and LVS against `signoff/smilax_bie_metal.toml` (release
-1.2), `signoff/smilax_bie_eco.toml` (release 1.1) or `signoff/smilax_bie.toml`
+power and drop, DRC and LVS against `signoff/smilax_bie_fast.toml` (release
+1.3, the fast part), `signoff/smilax_bie_metal.toml` (release 1.2),
+`signoff/smilax_bie_eco.toml` (release 1.1) or `signoff/smilax_bie.toml`
 (release 1.0) and the specification's limits in
 `signoff/smilax_bie.limits.toml`. Synthesis, place
 and route, simulation and equivalence run on the team's tools, which are named
@@ -305,9 +392,10 @@ KLayout).
 | `constraints/`, `upf/` | timing constraints by mode, power intent |
 | `flow/` | floorplan, grid, scan, placement and layout scripts |
 | `tools/` | everything that names the team's four tools |
-| `signoff/` | sign-off configurations of the three releases, locked limits, open items |
+| `signoff/` | sign-off configurations of the four releases, locked limits, open items |
 | `scripts/` | own checks and CI steps |
 | `tests/cases/` | inputs that our checks must fail on |
 | `doc/` | plan, interface, design review |
-| `runs/` | run table, run records, layout pictures |
-| `release/` | checksums of releases 1.0 and 1.1, and their committed views |
+| `runs/` | run table, run records, layout pictures; `runs/fast/` those of the fast part |
+| `release/` | checksums of the layouts of releases 1.0 to 1.3, and the committed views of 1.0 and 1.1 |
+| `views/` | hand-off views of release 1.2, the standard part, and in `views/fast/` of release 1.3, the fast part |
