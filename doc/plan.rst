@@ -720,3 +720,12 @@ The fixes, each at its cause:
 Threshold voltage, useful skew, macro moves and RTL changes were held back for
 the classes that these leave short; none was needed (run record
 ``runs/layout_r11.rst``).
+
+Power and drop at 1.25 GHz: sign-off runs the workload at the SDC's 800 ps, so
+the logic's switching power follows the clock, but it counts each SRAM at the
+specification's fixed power, set for the 1.19 GHz part. The limit is static
+drop of 3% at 1.25 times the peak at 1.25 GHz. Static drop is linear in
+current, so our drop maps take sign-off's drop at the workload, times 1.25 for
+the peak, times 840/800 = 1.05 for the clock (``scripts/ir_maps.py
+--clock-scale 1.05``). That scales the SRAMs' share as it should and the
+logic's, already at 800 ps, 5% too high, so the maps are an upper bound.

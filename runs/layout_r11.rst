@@ -238,13 +238,18 @@ r11, by the classes of the plan; worst slack, endpoints short of 0, within
      - +406.5
      - +432.8
 
-Our own run reads the output-port paths up to 36 ps below sign-off (``copy_a_data[21]``:
-+29.9 ps here, +66.1 ps in sign-off): the two sessions take the port
-budgets from different registers next to the mean arrival (here
-``u_pipe_a.u_table.buffer[131]``, in sign-off
-``u_pipe_a.g_lane[0].u_lane.stage_valid``), with the same input paths
-(``copy_a_ready[1]``: +40.6 and +40.7 ps). The table compares r10 and r11 on
-the same footing; sign-off is the judge.
+Our own run reads the output-port paths up to 36 ps below sign-off
+(``copy_a_data[21]``: +29.9 ps here, +66.1 ps in sign-off), with the same input
+paths (``copy_a_ready[1]``: +40.6 and +40.7 ps). The two sessions take the
+port budgets from different registers next to the mean arrival, here
+``u_pipe_a.u_table.buffer[131]`` and in sign-off
+``u_pipe_a.g_lane[0].u_lane.stage_valid``, both clocked 326 ps after the edge
+at their early arrival. Our session's reference shares only the first two
+levels of the tree with the lane's launching register, for 19.1 ps of common
+clock credit; sign-off's reference sits in the same lane, and the larger
+credit of its longer common path is the likely rest of the gap, which was not
+traced further. The table compares r10 and r11 on the same footing; sign-off
+is the judge.
 
 Own runs
 --------

@@ -259,9 +259,10 @@ Open, and known weaknesses:
 - release 1.3's release run from a fresh clone beside the lock is not yet
   recorded (see Release 1.3);
 - our own endpoint timing (`make layout-sta`) reads the output-port paths up
-  to 36 ps below sign-off, because its session takes the port budgets from
-  another register next to the mean arrival; it serves to compare layouts on
-  one footing, and sign-off is the judge (`runs/layout_r11.rst`);
+  to 36 ps below sign-off: its session takes the port budgets from another
+  register next to the mean arrival, with less common clock path to the
+  lanes (the likely cause, not traced further); it serves to compare layouts
+  on one footing, and sign-off is the judge (`runs/layout_r11.rst`);
 - sign-off's power and drop count each SRAM at the specification's fixed
   power, which does not follow the clock: the fast part's 134.2 mW leaves out
   the SRAMs' 5% more at 1.25 GHz (about 5 mW), and only our drop maps count it,
