@@ -396,6 +396,7 @@ layout-fast-views:
 
 # The routed layout's pictures.
 layout-fast-pictures:
+	mkdir -p $(FAST_RUNS)
 	$(MAKE) layout-picture $(LAYOUT_FAST) LAYOUT_PICTURE_DEF=6_final.def LAYOUT_PICTURE=$(FAST_RUNS)/layout_final.png
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(LAYOUT_WORK)/results/asap7/smilax_bie/fast/6_final.def \
 	  LAYOUT_PICTURE=$(LAYOUT_WORK)/layout_fast_routed.png LAYOUT_PICTURE_VIEW=routing openroad -no_init -exit flow/picture.tcl
