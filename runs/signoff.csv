@@ -29,6 +29,21 @@ smilax_bie_eco,setup_slack_ns,0.013727
 smilax_bie_eco,synth_cells,38641
 smilax_bie_eco,timed_endpoints,112377
 smilax_bie_eco,wire_length_um,775559
+smilax_bie_fast,bench_copies_per_kcycle,4000
+smilax_bie_fast,bench_first_copy_cycles,7
+smilax_bie_fast,cell_area_um2,7741.92
+smilax_bie_fast,core_area_um2,52469.5
+smilax_bie_fast,die_area_um2,53472.2
+smilax_bie_fast,excepted_endpoints,970
+smilax_bie_fast,exceptions,17
+smilax_bie_fast,hold_slack_ns,0.010035
+smilax_bie_fast,max_delays_ns,13.3
+smilax_bie_fast,period_ns,0.8
+smilax_bie_fast,power_mw,134.188
+smilax_bie_fast,setup_slack_ns,0.040708
+smilax_bie_fast,synth_cells,39690
+smilax_bie_fast,timed_endpoints,112404
+smilax_bie_fast,wire_length_um,725324
 smilax_bie_metal,bench_copies_per_kcycle,4000
 smilax_bie_metal,bench_first_copy_cycles,7
 smilax_bie_metal,cell_area_um2,7597.84

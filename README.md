@@ -45,7 +45,8 @@ unchanged floorplan (layout r11, `runs/layout_r11.rst`). No RTL change was
 needed, so no third patch stands in `eco/`.
 
 Targets of the fast part, layout r11: sign-off of the working build at commit
-424337c and our own runs on its final netlist and layout.
+424337c and our own runs on its final netlist and layout; the fresh clone's
+build gave r11 byte for byte and the same figures (`runs/release_1.3.rst`).
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
@@ -71,9 +72,17 @@ Targets of the fast part, layout r11: sign-off of the working build at commit
 | four-state simulations and memory BIST on the final netlist | no unknown, pass | functional, shift, power-on, reset and BIST runs pass | `make netsim`, layout r11, 424337c |
 | bench coverage, mutants | 90%; 85% and 70% | 99.74% lines, 99.71% branches; 30 of 30, 20 of 20 | sign-off at 800 ps, 424337c |
 
-Release 1.3 is **open**: the fresh-clone build beside the lock and its
-`--release` run are under way; the record check of the working build's run
-had no rows of `smilax_bie_fast` to compare with yet.
+Release 1.3 is **signed off**. In a fresh clone beside the lock with an empty
+build folder, `make signoff SIGNOFF_RECORD=--record` rebuilt releases 1.0 to
+1.2 and release 1.3's layout r11, byte for byte equal to the working build's
+(`make release-1.2-check`, `make release-1.3-check`), and signed off both
+parts, each whole run ending in SIGNOFF PASS with `lock` passing; it stopped
+once, at the fast part's pictures, for a missing folder, and was run on from
+there after the fix (commit 32b3a03). In the same clone,
+`signoff run signoff/smilax_bie_fast.toml --release` ended in SIGNOFF PASS with
+nothing open, 31 checks, in all four modes at SS, TT and FF, and release 1.2's
+`--release` run passed again beside the lock, 31 checks (review row R29,
+`runs/release_1.3.rst`).
 
 ## Release 1.2
 
@@ -221,7 +230,7 @@ Closed:
 
 - specification (`doc/plan.rst`, `doc/interface.rst`), integration notes for
   the chip (`doc/integration.rst`) and the review table
-  (`doc/design_review.rst`, 28 findings with the run that covers each);
+  (`doc/design_review.rst`, 30 findings with the run that covers each);
 - reference model (`model/`) and the self-checking bench (`tb/`), ten runs,
   all passing, with coverage and mutants, and a wrapper bench with checks on
   the design's own signals (`make bench-probes`) and its bad RTL cases; in
@@ -249,15 +258,17 @@ Closed:
 - drop maps of VDD, VDD_SW and VSS (`runs/ir_*.png`);
 - release 1.3's fast part (layout r11 at 800 ps): its configuration, design
   file and constraints, its own synthesis proved equal to the RTL, its layout
-  with spare groups, the whole sign-off in every mode (every check but
-  `record` passing in the working build), the netlist runs, the scan shift,
-  the target check, the drop maps (`runs/fast/`) and its views in
-  `views/fast/`.
+  with spare groups, the whole sign-off and the release run in every mode,
+  the netlist runs, the scan shift, the target check, the drop maps
+  (`runs/fast/`) and its views in `views/fast/`.
 
 Open, and known weaknesses:
 
-- release 1.3's release run from a fresh clone beside the lock is not yet
-  recorded (see Release 1.3);
+- the fresh-clone build of release 1.3 stopped once, at the fast part's
+  pictures, because its commit had no `runs/fast` folder; after the fix it was
+  run on in the same clone, so no single uninterrupted `make signoff` of the
+  final commit is recorded (`runs/release_1.3.rst`);
+- the bench took 42 s inside each whole run, over sign-off's 40 s note;
 - our own endpoint timing (`make layout-sta`) reads the output-port paths up
   to 36 ps below sign-off: its session takes the port budgets from another
   register next to the mean arrival, with less common clock path to the
@@ -284,7 +295,7 @@ Open, and known weaknesses:
   `make bench-probes-bad` and was judged by eight hand-made mutants in scratch
   copies (`runs/mutants.rst`). The seed draws leave 8 survivors in release
   1.0's logic, which are open;
-- the bench's runs took 41 to 58 s in sign-off's own figure on a loaded
+- release 1.2's bench runs took 41 to 58 s in sign-off's own figure on a loaded
   machine (the release 1.1 bench took 42 to 46 s beside it), over the 40 s
   that sign-off notes slows its netlist runs and mutants; the simulated cycles
   rose 3.8% on release 1.1;
@@ -339,9 +350,9 @@ sign-off of the placed design, the floorplan and scan checks, the wrapper bench
 and its bad cases, the committed views against the synthesized netlist, the pin
 map, and the bad cases of the floorplan check, the target check, the views
 check, the spare-group table, the metal ECO's routed-net list, the drop
-maps and the endpoint classes. `.ci/run` calls it. It passed at commit f0c93d8 in a fresh clone with an
-empty `HOME`, 22 steps in 18 minutes beside a whole `make signoff` run, and
-again at e436887 in 15.5 minutes
+maps and the endpoint classes. `.ci/run` calls it. It passed at commit a41490c in a fresh clone with an
+empty `HOME`, 26 steps in 14.5 minutes beside a whole `make signoff` run
+(`runs/release_1.3.rst`).
 
 Other targets: `make synth` (release 1.0), `make synth-eco` (release 1.1),
 `make synth-metal` (release 1.2), `make synth-fast` (release 1.3),
