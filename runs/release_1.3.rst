@@ -88,4 +88,5 @@ CI
 --
 
 CI (``.ci/run``, 26 steps) passed in a fresh clone with an empty ``HOME`` at
-commit a41490c, in 14.5 minutes beside the build above.
+commit a41490c, in 14.5 minutes beside the build above, and at commit f43acf0,
+the release's records, in 16.8 minutes on its own.

@@ -352,7 +352,7 @@ map, and the bad cases of the floorplan check, the target check, the views
 check, the spare-group table, the metal ECO's routed-net list, the drop
 maps and the endpoint classes. `.ci/run` calls it. It passed at commit a41490c in a fresh clone with an
 empty `HOME`, 26 steps in 14.5 minutes beside a whole `make signoff` run
-(`runs/release_1.3.rst`).
+(`runs/release_1.3.rst`), and again at f43acf0 in 16.8 minutes on its own.
 
 Other targets: `make synth` (release 1.0), `make synth-eco` (release 1.1),
 `make synth-metal` (release 1.2), `make synth-fast` (release 1.3),
