@@ -33,9 +33,17 @@ FAST_VIEWS = build/views_fast
 FAST_VIEW_PARASITICS = build/signoff/views_fast/parasitics
 FAST_RUNS = runs/fast
 
+# THREE-LANE DERIVATIVE
+# A block of its own with release 1.2's function at three lanes a pipe. Its
+# RTL, model and bench changes are one patch, applied after release 1.2's two
+# to a copy with its own design file.
+LANES3_SOURCE = build/lanes3_source
+LANES3_CHANGE = lanes3/lanes3.patch
+SIGNOFF_LANES3_CONFIG = signoff/smilax_bie_lanes3.toml
+
 include $(wildcard tools/*.mk)
 
-.PHONY: early bench function function-1.0 function-1.1 function-fast eco-source metal-source fast-source signoff release-1.0 release-1.1 release-1.0-views release-1.1-views release-1.2-check release-1.3 release-1.3-check release-1.0-synth-check release-1.0-place-check signoff-checks signoff-checks-fast spare-groups spare-groups-bad metal-nets-bad ir-maps ir-maps-cases sta-classes-cases views-check views-check-bad pin-map pin-map-cases \
+.PHONY: early bench function function-1.0 function-1.1 function-fast function-lanes3 eco-source metal-source fast-source lanes3-source signoff release-1.0 release-1.1 release-1.0-views release-1.1-views release-1.2-check release-1.3 release-1.3-check release-1.0-synth-check release-1.0-place-check signoff-checks signoff-checks-fast spare-groups spare-groups-bad metal-nets-bad ir-maps ir-maps-cases sta-classes-cases views-check views-check-bad pin-map pin-map-cases \
   layout-picture-labelled ci clean
 
 # SIGN-OFF
@@ -97,6 +105,22 @@ $(FAST_SOURCE)/design.json: $(METAL_SOURCE)/design.json
 	  clocks = [clock for clock in design["clocks"] if clock["port"] == "clk"]; assert len(clocks) == 1; \
 	  clocks[0].update(period_ns=0.8, target_ns=0.8); \
 	  json.dump(design, open(sys.argv[2], "w"), indent=2)' $< $@
+
+# The copy with the derivative's change, made from release 1.2's copy.
+lanes3-source: $(LANES3_SOURCE)/design.json
+
+$(addprefix $(LANES3_SOURCE)/,$(ECO_COPIED)): $(LANES3_SOURCE)/design.json ;
+
+$(LANES3_SOURCE)/design.json: $(METAL_SOURCE)/design.json $(LANES3_CHANGE)
+	rm -rf $(LANES3_SOURCE)
+	mkdir -p $(LANES3_SOURCE)
+	tar cf - -C $(METAL_SOURCE) $(ECO_COPIED) | tar xf - -C $(LANES3_SOURCE)
+	sed 's|$(METAL_SOURCE)/|$(LANES3_SOURCE)/|g' $(METAL_SOURCE)/design.json > $@
+	patch -p1 -F 0 -s -d $(LANES3_SOURCE) < $(LANES3_CHANGE)
+
+# The derivative's bench with its coverage and mutants.
+function-lanes3: $(LANES3_SOURCE)/design.json
+	signoff run $(SIGNOFF_LANES3_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function_lanes3
 
 # The bench of release 1.2 at 800 ps, and the sdc check of the speed grade's
 # configuration on release 1.2's 840-ps constraints, which must fail.

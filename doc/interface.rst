@@ -331,8 +331,9 @@ Address map
 ``haddr[17:16]`` selects the block: 0 the global registers, 1 pipe A, 2 pipe B.
 Block 3 and every address not listed below answer ERROR, as do a write to a
 read-only register and the counters of lanes at or above ``LANES``. A read of a
-write-only register returns 0 with OKAY. The pipe block holds at most two bitmap
-banks, so ``LANES`` = 3 would need a wider pipe window.
+write-only register returns 0 with OKAY. The pipe block holds two bitmap
+banks from 0xC000; the three-lane derivative places its third bank below them
+(section Three-lane derivative).
 
 Global registers
 ~~~~~~~~~~~~~~~~
@@ -722,3 +723,142 @@ Where requests meet
      - performed if it started in ``RUN``, since ``DRAIN`` waits for the pipe's table port
    * - two writes to different entries of a table
      - the second starts the staging over; the first entry's commit then answers ERROR
+
+Three-lane derivative
+---------------------
+
+The derivative is a block of its own for line cards of large BIER domains. It
+has release 1.2's function with ``LANES`` = 3, so a pipe emits up to three
+copies per cycle and holds line rate for six nonzero sets per packet. Each pipe
+has one flow table, one set-list table, one BIFT base table and three bitmap
+banks, twelve SRAMs in all. Sets go to lane SI mod 3. Everything this section
+does not name is as described above.
+
+Ports
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - function
+   * - ``copy_p_valid``, ``copy_p_ready``
+     - out, in
+     - 3, 3
+     - copy handshake of lanes 0 to 2
+   * - ``copy_p_data``
+     - out
+     - 1152
+     - lane k in bits 384k+383 to 384k
+   * - ``scan_ao_in``, ``scan_ao_out``
+     - in, out
+     - 17, 17
+     - always-on core chains, pipe A included
+   * - ``scan_b_in``, ``scan_b_out``
+     - in, out
+     - 16, 16
+     - pipe-B chains, ``scan_b_out`` clamped
+
+The other ports are release 1.2's.
+
+Registers
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - block
+     - offset
+     - name
+     - derivative
+   * - global
+     - 0x000
+     - ``ID``
+     - 0x5B1E0103
+   * - global
+     - 0x018
+     - ``BIST_STATUS``
+     - bits 13:8 A failing SRAMs, bits 21:16 B failing SRAMs; other bits as before
+   * - pipe
+     - 0x0040 + 4k
+     - ``COPIES_k``
+     - k = 0, 1, 2
+   * - pipe
+     - 0x0060 + 4k
+     - ``STALLS_k``
+     - k = 0, 1, 2
+   * - pipe
+     - 0xA000 + 32e + 4w
+     - bitmap bank 2
+     - row e (0 to 255), word w (0 to 7)
+   * - pipe
+     - 0xC000 + 0x2000k + 32e + 4w
+     - bitmap banks 0 and 1
+     - as before
+
+Bank 2 cannot follow the other two, because 0xC000 + 0x4000 lies outside the
+pipe's 64 KB and would reach the next block. It takes the free range from
+0xA000 to 0xBFFF instead, so ``haddr`` stays 18 bits. Offsets 0x8C00 to 0x9FFF
+and the counters of lanes 3 to 7 still answer ERROR. The failing bits of
+``BIST_STATUS`` are, from the lowest: flow, set list, BIFT, then the banks of
+lanes 0, 1 and 2. The memory test covers the six SRAMs of each named pipe and
+still takes about 20,500 core cycles, since the flow table sets its length.
+
+Latency and rate
+~~~~~~~~~~~~~~~~
+
+In an idle pipe with ``copy_p_ready`` high, the first copy of a descriptor taken
+in cycle 0 is valid in cycle 8 and leaves in cycle 8. The pipe holds
+``PACKET_SLOTS`` = 6 packets that the walker has not finished. The entry queue
+(4 sets) and the output queue (3 copies) of each lane are as before.
+
+The walker reads up to one set-list word per cycle. The words of consecutive
+packets' lists form one stream, in packet order, and the walker hands sets from
+a window of the two oldest words of that stream that still hold sets. In each
+cycle every lane with room in its entry queue takes the earliest set of the
+window that goes to it. With ``copy_p_ready`` held high, a stream of packets
+whose lists have n sets, in W = ceil(n/4) words, with at most L of them on one
+lane, runs at one packet every
+
+   max(2, W, L)
+
+cycles. A list of up to six sets with at most two per lane therefore runs at
+line rate, one descriptor every second cycle and one copy per lane per cycle.
+Other lists cost more:
+
+.. list-table::
+   :header-rows: 1
+
+   * - list
+     - cycles per packet
+     - share of line rate
+   * - up to six sets, at most two per lane
+     - 2
+     - 100%
+   * - three sets on one lane (SI 0, 3 and 6, for example)
+     - 3
+     - 67%
+   * - seven or eight sets, at most three per lane
+     - 3
+     - 67%
+   * - eight sets, four on one lane
+     - 4
+     - 50%
+
+As before, this is a limit of the lane rule and not a fault.
+
+Table access
+~~~~~~~~~~~~
+
+Flow and BIFT table accesses still wait at most two cycles and cost no traffic,
+and bitmap accesses cost their lane one copy slot. The set-list SRAM is the
+exception. With lists of more than four sets the walker reads it in every cycle
+at full load, so a set-list access can no longer wait for a free cycle at no
+cost. It takes a cycle that the walker leaves free and waits at most two
+cycles. If the walker reads in both, the access takes the third cycle and the
+walker's read follows one cycle later. At full load with lists of more than
+four sets, each set-list read or commit therefore costs the pipe one cycle of
+hand-off, which is up to three copies. With lists of up to four sets the walker
+leaves every second cycle free, and an access costs nothing.

@@ -729,3 +729,33 @@ current, so our drop maps take sign-off's drop at the workload, times 1.25 for
 the peak, times 840/800 = 1.05 for the clock (``scripts/ir_maps.py
 --clock-scale 1.05``). That scales the SRAMs' share as it should and the
 logic's, already at 800 ps, 5% too high, so the maps are an upper bound.
+
+Three-lane derivative
+---------------------
+
+The derivative serves line cards for large BIER domains, whose packets carry
+up to six nonzero sets. Two lanes a pipe give line rate for four. The
+derivative keeps release 1.2's function, clocks, modes, domains and port
+budgets, and gives each pipe three lanes (``LANES`` = 3, the top of the
+accepted range), so a pipe emits up to three copies a cycle. It is a block of
+its own for another chip, with twelve SRAMs in a new outline at 52%
+utilization, its own limits (``signoff/smilax_bie_lanes3.limits.toml``) and its
+own configuration (``signoff/smilax_bie_lanes3.toml``). What its ports and
+registers show is in the interface document (Smilax-BIE interface, section
+Three-lane derivative).
+
+Sources
+~~~~~~~
+
+Its RTL, model and benches are release 1.2's with one more patch,
+``lanes3/lanes3.patch``, which make applies after release 1.2's two to a copy
+in ``build/lanes3_source`` with its own design file (``make lanes3-source``),
+as the patches of releases 1.1 and 1.2 are applied. We keep a patch rather than
+a second tree because the derivative shares every unit, and most lines, with
+release 1.2. A fix to the shared function then lands once and reaches the
+derivative at the next apply, and an apply without fuzz fails where such a fix
+meets a line that the derivative changed, which forces a look at both. The
+patch does not go into ``eco/``, which holds the changes of the signed-off
+releases and is locked with them. A parameter alone would not serve either,
+since the walker's hand-off, the third bank's address and the packet slots
+change in kind, not only in width.

@@ -11,6 +11,30 @@ SRAMs and about 38,900 cells at synthesis.
 
 ![Layout r10: SRAMs, pipe-B fence on VDD_SW, clamp column and pin groups](runs/layout_labelled.png)
 
+## Three-lane derivative
+
+The three-lane derivative is a block of its own for line cards of large BIER
+domains: release 1.2's function with three lanes a pipe (`LANES` = 3), twelve
+SRAMs, line rate for six nonzero sets per packet, at 1.19 GHz, in a new outline
+at 52% utilization. Releases 1.0 to 1.3 and their targets are unchanged by it.
+Its limits are `signoff/smilax_bie_lanes3.limits.toml` (copied from the lock,
+no die-area goal until its RTL freeze) and its configuration
+`signoff/smilax_bie_lanes3.toml`.
+
+Closed so far:
+
+- its interface (Smilax-BIE interface, section Three-lane derivative): ports,
+  the register map with the third bitmap bank at 0xA000, the line-rate rule
+  and the cost of other lists, and the cost of set-list table accesses at full
+  load;
+- the layout of its sources (Smilax-BIE plan, section Three-lane derivative):
+  one patch, `lanes3/lanes3.patch`, applied after release 1.2's two to a copy
+  in `build/lanes3_source` (`make lanes3-source`).
+
+Open: the plan's walker, queue, floorplan and pin sections, the model, RTL and
+bench at three lanes with their function checks, the placed trial, the first
+full pass in every mode, and the RTL freeze with its outline.
+
 ## Release 1.3
 
 Release 1.3 is a 1.25 GHz speed grade of release 1.2 for the chip's fast bin:
