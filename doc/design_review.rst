@@ -10,7 +10,9 @@ layout r7 against the interface. R24 and R25 were found in the review of release
 1.0, and R26 lists the risks of the expired-descriptor change of release 1.1. R27
 was found in the review of release 1.1, and R28 lists the risks of the metal-only
 pass-bit change of release 1.2. R29 was found in the review of release 1.2, and
-R30 lists the risks of release 1.3's 1.25 GHz speed grade. Bench runs are named
+R30 lists the risks of release 1.3's 1.25 GHz speed grade. R31 and R32 were
+found in the review of release 1.3, R33 to R36 in the review of the three-lane
+derivative's plan, and R37 lists the derivative's own risks. Bench runs are named
 by their ``+test`` argument.
 
 .. list-table::
@@ -330,3 +332,86 @@ by their ``+test`` argument.
        (+10.0 ps) with the SLVT share of the target check, sign-off
        ``constrained`` and ``exceptions`` (the crossing bounds), sign-off
        ``power`` and ``ir`` and our drop maps, all in the run record of r11
+   * - R31
+     - Eight mutants of sign-off's draws with ``--seed 2`` and ``--seed 3``
+       survive in release 1.0's logic: the bridge's ``settle`` reset constant,
+       a counter's carry constant, ``mbist_mode`` in the BIFT table grant, the
+       clock gate's test enable, ``core_reset_seen`` in the AHB side's
+       ``xfer_done``, the core-reset synchronizer's first stage never reset, a
+       drain marker's lane test and ``~mbist_mode`` in the walker's read
+       enable. They have stood open since release 1.0.
+     - moderate
+     - Each gets a test in the derivative's bench, written from the interface,
+       that catches it; a survivor that no test at the ports can catch is
+       listed with its reason.
+     - the derivative's bench runs named in ``runs/mutants.rst`` (section
+       Three-lane derivative), and sign-off's ``mutants`` in the derivative's
+       configuration with the default draw and ``--seed 2`` and ``3``
+   * - R32
+     - Release 1.3's fresh-clone build stopped once at a missing folder and
+       was run on after the fix, so no uninterrupted ``make signoff`` of a
+       release commit is on record.
+     - moderate
+     - The derivative's release record is one uninterrupted ``make signoff``
+       from a fresh clone beside the lock.
+     - the derivative's release run record
+   * - R33
+     - At three lanes each domain gains about 1,900 flops. With release 1.2's
+       12 always-on and 11 pipe-B chains, chains would pass 600 flops, over
+       the target of about 500.
+     - moderate
+     - The scan ports widen to 18 always-on and 17 pipe-B chains, with their
+       clamps and south-edge pins. Synthesis counted 8,053 flops in each pipe,
+       so the first choice of 17 and 16 chains would have left pipe B's chains
+       at 504 flops.
+     - the chain lengths of the derivative's layout (``scan_chains.txt``) and
+       the scan shift of every chain on its final netlist (``make netsim-scan``)
+   * - R34
+     - The bitmap bank of lane k sits at 0xC000 + 0x2000k and the bank is
+       decoded from one address bit, so bank 2 would lie at 0x10000, outside
+       the pipe's 64 KB, on the next block's registers.
+     - serious
+     - Bank 2 takes the free range from 0xA000 to 0xBFFF, and ``haddr`` stays
+       18 bits (Smilax-BIE interface, section Three-lane derivative).
+     - bench run ``tables``: accesses at the edges of all three bank windows,
+       at 0x9FFC and at the offsets that would alias under the old map, each
+       against the model
+   * - R35
+     - At six sets a packet the walker reads the set-list SRAM every cycle, so
+       a set-list access can no longer wait for a free cycle at no cost, as
+       the interface promised for release 1.2. An access would either starve
+       or cost traffic without a stated bound.
+     - serious
+     - A set-list access waits at most two cycles and then takes the third,
+       which costs the pipe one cycle of hand-off, up to three copies; the
+       interface states that cost for lists of more than four sets.
+     - bench run ``tables``: set-list reads and commits during the six-set
+       workload, copies lost per access against the stated bound
+   * - R36
+     - The cell setting was at first too loose for sign-off's ``size`` check,
+       which allows 1.5 times the setting: a setting far above the estimate
+       lets a netlist of twice the planned size pass.
+     - moderate
+     - The setting is twice the estimate of about 51,000 synthesized cells
+       (102,000), and the plan compares the estimate with the measured count.
+     - sign-off's ``size`` in the derivative's configuration, and the cell
+       counts by unit in the plan
+   * - R37
+     - The derivative's own risks. The window's priority select and the buffer's
+       shift into the word places are new logic between registers. Packets can
+       end out of order inside the walker, which the descriptor input, the
+       counters and the drain marker must follow. The east edge carries 2,316
+       copy pins, about all of a 1.3:1 outline's east side, and pipe B's 1,154
+       copy outputs cross pipe A's half through 1,219 clamps. Two more banks
+       add 24 mW and about 600 SRAM inputs that need hold buffers.
+     - serious
+     - Lanes computed when a word arrives, so the hand-off starts from
+       registers; two done flags through the descriptor input, counters and
+       drain marker; pins planned before the outline, each lane's group along
+       its bank; placement judged within 5% of the period and global route
+       without overflow before detailed routing; the grid checked by
+       sign-off's drop at 1.25 times peak with twelve SRAMs.
+     - the walker's unit bench (rates, order, window, drain), the bench runs
+       ``workload``, ``backpressure``, ``tables`` and ``counters``, the placed
+       trial's timing and congestion in ``runs/layout_r12.rst``, and sign-off
+       ``slack``, ``routing``, ``drc`` and ``ir`` on the first full pass

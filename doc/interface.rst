@@ -754,11 +754,11 @@ Ports
      - lane k in bits 384k+383 to 384k
    * - ``scan_ao_in``, ``scan_ao_out``
      - in, out
-     - 17, 17
+     - 18, 18
      - always-on core chains, pipe A included
    * - ``scan_b_in``, ``scan_b_out``
      - in, out
-     - 16, 16
+     - 17, 17
      - pipe-B chains, ``scan_b_out`` clamped
 
 The other ports are release 1.2's.
@@ -819,12 +819,14 @@ packets' lists form one stream, in packet order, and the walker hands sets from
 a window of the two oldest words of that stream that still hold sets. In each
 cycle every lane with room in its entry queue takes the earliest set of the
 window that goes to it. With ``copy_p_ready`` held high, a stream of packets
-whose lists have n sets, in W = ceil(n/4) words, with at most L of them on one
-lane, runs at one packet every
+whose lists have n sets, up to eight, in W = ceil(n/4) words, with at most L of
+them on one lane, runs at one packet every
 
    max(2, W, L)
 
-cycles. A list of up to six sets with at most two per lane therefore runs at
+cycles. Lists of three or more words can cost more, because the window then
+does not hold every lane's next set: twelve sets with each word on one lane
+take about six cycles against the four of the formula. A list of up to six sets with at most two per lane therefore runs at
 line rate, one descriptor every second cycle and one copy per lane per cycle.
 Other lists cost more:
 

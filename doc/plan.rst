@@ -759,3 +759,178 @@ patch does not go into ``eco/``, which holds the changes of the signed-off
 releases and is locked with them. A parameter alone would not serve either,
 since the walker's hand-off, the third bank's address and the packet slots
 change in kind, not only in width.
+
+Walker and hand-off
+~~~~~~~~~~~~~~~~~~~
+
+The walker is the derivative's hardest unit. Release 1.2's walker reads one
+set-list word every second cycle and hands each lane at most one set a cycle
+from that word alone, so a two-word list of six sets takes at least four
+cycles and the rate halves. The derivative's walker reads one word a cycle,
+keeps the words in a buffer of four, and hands sets from a window made of the
+buffer's two oldest words that still hold sets:
+
+- Fetch. A read goes out while the buffer has a free place, a flag registered
+  from the count of words read and not yet cleared, so nothing computed in the
+  cycle reaches the SRAM address but a 5:1 mux from the packet queue. A
+  packet's first read also reads its BIFT word. Packets start at most every
+  second cycle, so the BIFT table keeps a free cycle in two, and one-word lists
+  leave the set-list SRAM free every second cycle.
+- Arrival. In the cycle after its read the word is on the SRAM output. Each
+  entry's lane, SI mod 3, is computed there as the sum of SI's four 2-bit
+  digits mod 3, and the word is written into the buffer with its 2-bit lane
+  codes, a valid mask, first and last flags, its packet's fields and the BIFT
+  base and BFIR, which ``bie_bift`` holds from a packet's first word until the
+  next packet's first word.
+- Hand-off. Every lane with credit takes the earliest set of the window that
+  goes to it, by a priority select over eight positions, and takes the upper
+  word only when the lower one holds none of its sets. The window comes from
+  registers alone, so the SRAM output path ends at the lane computation.
+  Release 1.2 selected straight from the SRAM output.
+- Clearing. A window word clears when every lane with sets in it takes its
+  last one there, decided per lane beside the priority select. The words above
+  move down by one or two, and the arriving word goes to the first free place,
+  found from the registered occupancy and the number of words removed.
+- Packet end. Each buffer place records whether it belongs to the packet below
+  it. A one-word packet in the upper window word can finish before the older
+  packet in the lower one, so the walker gives two done flags, oldest and
+  second oldest, and marks each hand-off taken from the second packet. The
+  descriptor input, the counters and the drain marker take both, and
+  ``PACKETS_DONE`` can step by two in a cycle. Copies of a lane still leave in
+  packet order, because a lane takes from the upper word only when the lower
+  word holds none of its sets and words enter the buffer in stream order.
+
+Pipeline of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+One descriptor through an idle pipe, with cycle 0 the descriptor handshake:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - stage
+   * - 0
+     - descriptor captured in the link register
+   * - 1
+     - flow table address from the link register
+   * - 2
+     - flow entry out of the SRAM, captured in the flow register
+   * - 3
+     - drop decision; set-list and BIFT addresses from the flow register through the packet queue's bypass
+   * - 4
+     - set-list and BIFT words out; each entry's lane computed, the word written into the buffer
+   * - 5
+     - hand-off: each lane takes its earliest set of the window into its entry queue
+   * - 6
+     - lane issue: bitmap address from the entry queue; BIFT-id = base + SI
+   * - 7
+     - bitstring out of the SRAM, copy written into the output queue
+   * - 8
+     - copy valid at the east edge
+
+That is 8 cycles, the whole budget. The added stage is the buffer register in
+cycle 4, which takes the hand-off off the SRAM output. A six-set list in an
+idle pipe is handed in cycles 5 and 6.
+
+Queue depths and packet slots
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Output queue, 3 copies, and entry queue, 4 sets, as in release 1.2. Each
+  lane has its own credit loop, so the third lane changes neither.
+- Word buffer, 4 words, the window included. A word holds its place from its
+  read in cycle t through the SRAM cycle and its time in the window, and the
+  place is seen free in the cycle after the word clears. At one word a cycle a
+  word stays about two cycles in the window, so a place is held four cycles,
+  which four places sustain. With six sets two to a lane both window words
+  clear in the same cycle once a packet, and the next two words are already in
+  places 2 and 3. In the walker's unit bench three places gave 2.52 cycles a
+  packet for six sets, and five the same figures as four.
+- Packet slots, 6. At line rate with six sets the last set is handed in cycle
+  7, the slot returns through the done register in cycle 8 and takes a new
+  accept in cycle 9. At one accept every second cycle, packets taken in cycles
+  0, 2, 4, 6 and 8 hold five slots at once. The sixth absorbs the walker's lag,
+  such as a cycle taken by a set-list access at full load, before the
+  descriptor link sees it. A dropped packet returns its slot in cycle 3 and
+  needs none more. In the unit bench four slots missed line rate for the list
+  with lanes 0 0 1 1 / 2 2, and five held every rate, but six set-list reads
+  under six-set load then cost the link four cycles instead of two.
+
+Set-list table sharing
+~~~~~~~~~~~~~~~~~~~~~~
+
+At six sets a packet the walker reads the set-list SRAM in every cycle, so a
+table access can no longer wait for a free cycle at no cost. The walker counts
+the cycles that a table request has waited. A read or commit takes a cycle
+that the walker leaves free, and after two cycles of waiting it takes the third
+and the walker's read follows one cycle later. That costs one cycle of
+hand-off, up to three copies. Lists of up to four sets are one word, and
+packets start at most every second cycle, so the walker then leaves every
+second cycle free and an access costs nothing. In ``mbist`` the test engine
+owns the SRAM as before. The interface states the cost (Smilax-BIE interface,
+section Three-lane derivative), and the bench's ``tables`` run measures it
+under the six-set workload.
+
+Other effects of the lane count
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Counters: ``COPIES_k`` and ``STALLS_k`` for k = 0 to 2 follow from
+  ``LANES``, 11 counters a pipe, and the offsets of lanes 3 and up answer
+  ERROR.
+- Drain marker: rebuilt for packets that end out of order and hand-offs that
+  mix two packets. At the write of ``DRAIN`` it takes the packet counts of the
+  descriptor input and the walker and each lane's sets not yet issued, and
+  from then on counts a walker end or hand-off only for packets within those
+  counts. It therefore never waits for a set of a packet taken after the
+  write, even one held by a stopped lane.
+- Clamps: pipe B's outputs grow to 1 + 3 + 1152 + 1 + 32 + 1 + 1 + 3 + 2 + 6 =
+  1,202 data clamps and 17 scan clamps, 1,219 in all (826 in release 1.2).
+- Memory test: March C- covers the six SRAMs of each pipe, with the failing
+  bits in 13:8 and 21:16 of ``BIST_STATUS``; the flow table still sets its
+  length, 20,482 cycles in the walker's unit bench.
+- Register map: bank 2 is decoded at 0xA000 from address bits 15:13, and the
+  staging register's tag takes a 3-bit table code so that bank 2 has its own.
+- Scan: synthesis counts 8,053 flops in each pipe and about 8,500 in the
+  always-on domain, so chains of at most 500 flops need 18 always-on and 17
+  pipe-B chains, against release 1.2's 12 and 11.
+
+Cells, estimated and measured
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The plan estimated about 51,000 synthesized cells: release 1.2's 38,879, two
+more lanes of about 5,600 in all, and about 1,000 for clamps, counters and the
+walker. Synthesis of the derivative's RTL at 840 ps counts 60,935 cells and
+16,706 registers (``build/synth_lanes3_pre``, before the patch was committed,
+same RTL). Each added lane is itself about 5,800 cells, so the two cost about
+11,600, twice the estimate, and the walker grows by about 3,400 cells and 800
+registers a pipe, most of it the word buffer of four words of 181 bits with a
+4:1 mux on every bit. The count stays far below sign-off's bar of 1.5 times
+the setting of 102,000.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit, per pipe where it repeats
+     - release 1.2 (cells / registers)
+     - derivative (cells / registers)
+   * - lanes
+     - 2 x about 5,600 / 1,763
+     - 3 x about 5,900 / 1,763
+   * - walker
+     - 1,694 / 583
+     - 5,064 / 1,383
+   * - counters
+     - 2,262 / 624
+     - 2,492 / 766
+   * - table port
+     - 1,497 / 358
+     - 1,878 / 361
+   * - memory test
+     - 509 / 32
+     - 692 / 34
+   * - pipe-B clamps
+     - 826
+     - 1,219
+   * - whole block
+     - 38,889 / 11,283
+     - 60,935 / 16,706
