@@ -934,3 +934,76 @@ the setting of 102,000.
    * - whole block
      - 38,889 / 11,283
      - 60,935 / 16,706
+
+Floorplan of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The pins were planned before the outline, because the east edge carries 2,316
+copy pins, two pipes of three lanes with 384 data bits, valid and ready. We
+keep release 1.0's step and layers, which routed clean there: M4 and M6 in
+turn, 0.096 um from pin to pin, so each layer has a pin every 0.192 um. A
+lane's group of 386 pins takes 37.06 um and the six groups 222.3 um. They are
+stacked from the top, 0.8 um apart, each within its bank's height, in the order
+A1, B1, A2, B2, A0, B0. With about 1 um at each end the die must be at least
+228.3 um high, which allows an aspect of at most about 1.33:1 at the planned
+core area, so the outline stays at 1.3:1, long east-west. The other pins are
+release 1.0's: descriptors on the west edge, clock, reset and test pins beside
+the clamp column, scan and AHB pins on M5 along the south edge.
+
+The outline is sized at 52% utilization of cells and SRAMs over the core,
+counting scan flops and the hold buffers of the SRAM inputs as for release
+1.0. From the trial netlist (release 1.2's RTL at three lanes, 33,582 um2 with
+the SRAMs):
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - area (um2)
+   * - twelve SRAMs
+     - 25,638.7
+   * - synthesized cells
+     - 7,943.5
+   * - scan flops, 15,094 x (1.35 - 1.08) x 0.27
+     - 1,100.4
+   * - hold buffers, 1,932 SRAM inputs x 5 x 0.27 x 0.27
+     - 704.2
+   * - core at 52%
+     - 68,051
+   * - core, on the site and row grid
+     - 297.432 x 228.690 um (1.30:1)
+   * - die with a 1.08 um ring
+     - 299.592 x 230.850 um, 69,161 um2
+
+The outline is set again at the RTL freeze from the measured area of the
+derivative's own RTL (section RTL freeze of the derivative).
+
+A pipe's flow table is 166.6 um high and three banks stacked need 256 um, so
+the three banks do not fit one column of a die about 230 um high. The pipes
+stay side by side, pipe B in the west half on VDD_SW as in release 1.0, and
+each half has two bank columns:
+
+- Lanes 0 and 1 stand at the bottom and top of the east column, pins east,
+  with their output queues in a 25.9 um strip between the banks and the
+  half's east edge, and logic in the gap between them.
+- Lane 2 stands in the west column, level with that gap, pins east, facing an
+  18 um lane strip. Its lane reaches the east edge through the gap, so every
+  lane lies between its bank and the half's east edge.
+- The set-list table stands above lane 2's bank and the BIFT table below it,
+  mirrored so that their pins face the lane strip, where the walker sits
+  between the three lanes. In the gap between lanes 0 and 1 the set-list table
+  put a macro across the banks' data nets to the table port and the memory
+  test, and global routing overflowed over the SRAMs (run r12).
+- Pipe B's flow table stands at the fence's west side near the descriptor
+  pins. Pipe A's faces west into the 18 um channel after the clamp column,
+  where its link arrives from the north channel.
+- Pipe B's fence is one rectangle with the clamp column (8.1 um, 1,219 clamps
+  and the pipe-B clock gate) on its east edge and a 12.15 um north channel
+  above it for pipe A's descriptor link. Bumps stand on the 50 um grid, VDD_SW
+  only over the fence, and a third of the M7 tracks stay free in bands, as in
+  release 1.0. Macros keep R0 or MY.
+
+Pipe B's copy buses cross pipe A's half, about 150 um after the clamp column,
+within the 420 ps output budget. Over pipe A's macros no repeater can stand,
+so these paths set placement's worst slack (runs r13 and r14), and the
+floorplan gives them corridors through pipe A's half (run records from r15 on).
