@@ -11,7 +11,7 @@ design (stage 3_6) on 8 threads::
    make layout-lanes3-floorplan layout-lanes3-place \
      LAYOUT_LANES3_NETLIST=build/synth_lanes3_trial/smilax_bie.v LAYOUT_THREADS=8
 
-The floorplan, outline and pins are derived in the derivative's floorplan note:
+The floorplan, outline and pins are derived in the plan (Smilax-BIE plan, section Floorplan of the derivative):
 a die of 299.592 x 230.850 um with a 1.08 um ring, two bank columns in each
 half, lanes 0 and 1 in the east column, lane 2 in the west column level with
 the gap between them, and the set-list table at the west end of that gap,

@@ -45,8 +45,7 @@ The other misses are pipe A's descriptor valid into its counters and
 descriptor logic (-34.2 and -16.9 ps) and ``copy_b_valid[1]`` (-22.5 ps). The
 walker into the lanes holds at +12.7 ps, 2,607 endpoints within 100 ps.
 Placement is outside the bar of -42 ps, so the tree and routing were not
-started. The causes and the candidates for the next floorplan are in the
-derivative's floorplan note: corridors for pipe B's copy buses through pipe
+started. The candidates for the next floorplan are corridors for pipe B's copy buses through pipe
 A's half, pipe A's flow table at the bottom of its half, and a region for pipe
 A's descriptor logic.
 
