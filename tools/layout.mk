@@ -10,6 +10,7 @@ LAYOUT_WORK ?= build/layout
 LAYOUT_THREADS ?= 12
 LAYOUT_PICTURE ?= runs/layout.png
 LAYOUT_PICTURE_DEF ?= 3_place.def
+LAYOUT_CONFIG ?= flow/config.mk
 
 # The tree builder spends skew on setup unless bounded, and the port registers
 # of every lane must stay within 30 ps of the mean arrival.
@@ -22,7 +23,7 @@ LAYOUT_VARIANT ?= metal
 LAYOUT_RESULTS = $(LAYOUT_WORK)/results/asap7/smilax_bie/$(LAYOUT_VARIANT)
 LAYOUT_LOGS = $(LAYOUT_WORK)/logs/asap7/smilax_bie/$(LAYOUT_VARIANT)
 LAYOUT_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(abspath $(LAYOUT_WORK)) FLOW_VARIANT=$(LAYOUT_VARIANT) \
+  DESIGN_CONFIG=$(CURDIR)/$(LAYOUT_CONFIG) WORK_HOME=$(abspath $(LAYOUT_WORK)) FLOW_VARIANT=$(LAYOUT_VARIANT) \
   OPENROAD_EXE=$(shell command -v laypnr) NUM_CORES=$(LAYOUT_THREADS) \
   SYNTH_NETLIST_FILES=$(abspath $(LAYOUT_NETLIST)) SDC_FILE=$(abspath $(LAYOUT_SDC)) \
   REPAIR_SDC_FILE=$(abspath $(LAYOUT_REPAIR_SDC)) CTS_ARGS="$(LAYOUT_CTS_ARGS)" $(LAYOUT_FLOW_ARGS)
@@ -401,3 +402,59 @@ layout-fast-pictures:
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(LAYOUT_WORK)/results/asap7/smilax_bie/fast/6_final.def \
 	  LAYOUT_PICTURE=$(LAYOUT_WORK)/layout_fast_routed.png LAYOUT_PICTURE_VIEW=routing openroad -no_init -exit flow/picture.tcl
 	convert $(LAYOUT_WORK)/layout_fast_routed.png -resize 800x -colors 64 $(FAST_RUNS)/layout_routed.png
+
+# THREE-LANE DERIVATIVE
+# Release 1.2's function at three lanes a pipe, a block of its own in variant
+# lanes3 with its own outline, SRAM places, pins, fence and grid (flow/lanes3).
+# Placement is judged before the tree, global routing before the detailed
+# route. LAYOUT_LANES3_NETLIST names another netlist, such as a trial synthesis.
+LAYOUT_LANES3_NETLIST ?= $(SYNTH_LANES3_NETLIST)
+LANES3_RUNS = runs/lanes3
+LANES3_PICTURE ?= $(LANES3_RUNS)/layout_placed.png
+LAYOUT_LANES3_RESULTS = $(LAYOUT_WORK)/results/asap7/smilax_bie/lanes3
+LAYOUT_LANES3 = LAYOUT_VARIANT=lanes3 LAYOUT_CONFIG=flow/lanes3/config.mk LAYOUT_NETLIST=$(LAYOUT_LANES3_NETLIST) \
+  LAYOUT_PICTURE=$(LANES3_PICTURE)
+
+.PHONY: layout-lanes3-floorplan layout-lanes3-place layout-lanes3-picture layout-lanes3-cts layout-lanes3-grt \
+  layout-lanes3-route layout-lanes3-final layout-lanes3-gds layout-lanes3-pictures
+
+layout-lanes3-floorplan: $(LAYOUT_LANES3_NETLIST)
+	$(MAKE) layout-floorplan $(LAYOUT_LANES3)
+
+# Placement, its report and congestion, the placed DEF and picture, the
+# floorplan check and the endpoint slacks by class at placement.
+layout-lanes3-place:
+	$(MAKE) layout-place $(LAYOUT_LANES3)
+	$(MAKE) layout-report layout-def $(LAYOUT_LANES3)
+	$(MAKE) layout-lanes3-picture
+	$(MAKE) layout-sta $(LAYOUT_LANES3) STA_DB=$(LAYOUT_LANES3_RESULTS)/3_6_place_repair_timing.odb \
+	  STA_SDC=constraints/func.sdc STA_SPEF=placement STA_OUT=$(LAYOUT_WORK)/sta/lanes3_placed.tsv
+
+layout-lanes3-picture:
+	mkdir -p $(LANES3_RUNS)
+	$(MAKE) layout-picture $(LAYOUT_LANES3)
+
+layout-lanes3-cts:
+	$(MAKE) layout-cts $(LAYOUT_LANES3)
+
+layout-lanes3-grt:
+	$(MAKE) layout-grt $(LAYOUT_LANES3)
+	$(MAKE) layout-sta $(LAYOUT_LANES3) STA_DB=$(LAYOUT_LANES3_RESULTS)/5_1_grt.odb \
+	  STA_SDC=constraints/func.sdc STA_SPEF=global_route STA_OUT=$(LAYOUT_WORK)/sta/lanes3_grt.tsv
+
+layout-lanes3-route:
+	$(MAKE) layout-route $(LAYOUT_LANES3)
+
+layout-lanes3-final:
+	$(MAKE) layout-final $(LAYOUT_LANES3)
+
+layout-lanes3-gds:
+	$(MAKE) layout-gds $(LAYOUT_LANES3)
+
+# The routed layout's pictures.
+layout-lanes3-pictures:
+	mkdir -p $(LANES3_RUNS)
+	$(MAKE) layout-picture $(LAYOUT_LANES3) LAYOUT_PICTURE_DEF=6_final.def LAYOUT_PICTURE=$(LANES3_RUNS)/layout_final.png
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(LAYOUT_LANES3_RESULTS)/6_final.def \
+	  LAYOUT_PICTURE=$(LAYOUT_WORK)/layout_lanes3_routed.png LAYOUT_PICTURE_VIEW=routing openroad -no_init -exit flow/picture.tcl
+	convert $(LAYOUT_WORK)/layout_lanes3_routed.png -resize 800x -colors 64 $(LANES3_RUNS)/layout_routed.png

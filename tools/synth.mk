@@ -120,3 +120,25 @@ equivalence-fast:
 	$(MAKE) eqcheck EQCHECK_SYNTH=$(SYNTH_FAST_DIR) EQCHECK_DIR=$(realpath $(dir $(SYNTH_DIR)))/eqcheck_fast
 
 CLEAN += $(SYNTH_FAST_DIR) $(dir $(SYNTH_DIR))eqcheck_fast
+
+# THREE-LANE DERIVATIVE
+# Release 1.2's function at three lanes a pipe, from the patched copy's own design file.
+SYNTH_LANES3_DIR = build/synth_lanes3
+SYNTH_LANES3_NETLIST = $(SYNTH_LANES3_DIR)/smilax_bie.v
+LANES3_RTL = $(addprefix $(LANES3_SOURCE)/,$(RTL))
+
+.PHONY: synth-lanes3 equivalence-lanes3
+
+synth-lanes3: $(SYNTH_LANES3_NETLIST)
+
+$(SYNTH_LANES3_NETLIST): $(LANES3_SOURCE)/design.json $(wildcard constraints/*.sdc) tools/synth.mk tools/synth.tcl tools/cells_by_unit.py
+	rm -rf $(SYNTH_LANES3_DIR)
+	mkdir -p $(SYNTH_LANES3_DIR)
+	gatesyn tools/synth.tcl $(SYNTH_LANES3_DIR) $(LANES3_RTL) 2>&1 | tee $(SYNTH_LANES3_DIR)/synth.log
+	python3 tools/cells_by_unit.py $(SYNTH_LANES3_DIR)/smilax_bie.json $(SYNTH_LANES3_DIR)/cells.txt $(SYNTH_LANES3_DIR)/cells_by_unit.csv \
+	  | tee $(SYNTH_LANES3_DIR)/units.txt
+
+equivalence-lanes3:
+	$(MAKE) eqcheck EQCHECK_SYNTH=$(SYNTH_LANES3_DIR) EQCHECK_DIR=$(realpath $(dir $(SYNTH_DIR)))/eqcheck_lanes3
+
+CLEAN += $(SYNTH_LANES3_DIR) $(dir $(SYNTH_DIR))eqcheck_lanes3
