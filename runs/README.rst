@@ -168,6 +168,39 @@ out) and the SRAMs, with its share of the core.
      - 0
      - 27,795 (53.5%)
      - ``layout_r11.rst``
+   * - r12
+     - 54,869
+     - 299.6 x 230.9
+     - three-lane derivative, trial netlist, placed and repaired
+     - +34.6
+     - 0
+     - +2.5
+     - 3,369
+     - not routed
+     - 36,186 (53.2%)
+     - ``layout_r12.rst``
+   * - r13
+     - 54,869
+     - 299.6 x 230.9
+     - three-lane derivative, trial netlist, placed and repaired
+     - -40.3
+     - -1,564
+     - +4.3
+     - 403
+     - not routed
+     - 36,050 (53.0%)
+     - ``layout_r13.rst``
+   * - r14
+     - 54,869
+     - 299.6 x 230.9
+     - three-lane derivative, trial netlist, placed and repaired
+     - -51.0
+     - -2,070
+     - +1.5
+     - 159
+     - not routed
+     - 36,050 (53.0%)
+     - ``layout_r14.rst``
 
 ``layout_outline.rst`` derives the outline and describes the floorplan.
 Run r9 is no new layout but the functional ECO of release 1.1 on r8's routed
@@ -190,3 +223,7 @@ sign-off run of each configuration, ``smilax_bie`` for release 1.0 (r8),
 (r10) and ``smilax_bie_fast`` for release 1.3 (r11). ``release_1.0.rst`` to
 ``release_1.3.rst`` record the release builds of r8 to r11 from a fresh clone
 and their ``--release`` sign-off runs.
+Runs r12 to r14 are placed trials of the three-lane derivative (variant
+``lanes3``) on a trial netlist, release 1.2's RTL at three lanes with the old
+walker; their timing is at SS with ideal clocks at placement, like r1 to r5,
+and ``lanes3/`` holds their pictures.
