@@ -8,10 +8,11 @@ NETSIM_WORK ?= build/netsim
 NETSIM_SEED ?= 1
 NETSIM_TIMEOUT_S ?= 3600
 NETSIM_THREADS ?= 1
-# Release 1.3's speed grade (variant fast) has release 1.2's function.
-NETSIM_SOURCE = $(if $(filter metal fast,$(LAYOUT_VARIANT)),$(METAL_SOURCE)/,$(if $(filter eco,$(LAYOUT_VARIANT)),$(ECO_SOURCE)/,))
+# Release 1.3's speed grade (variant fast) has release 1.2's function, and
+# the three-lane derivative (variant lanes3) its own copy.
+NETSIM_SOURCE = $(if $(filter lanes3,$(LAYOUT_VARIANT)),$(LANES3_SOURCE)/,$(if $(filter metal fast,$(LAYOUT_VARIANT)),$(METAL_SOURCE)/,$(if $(filter eco,$(LAYOUT_VARIANT)),$(ECO_SOURCE)/,)))
 NETSIM_TB ?= $(NETSIM_SOURCE)tests/netsim/netsim_tb.sv
-NETSIM_SYNTH ?= $(if $(filter fast,$(LAYOUT_VARIANT)),$(SYNTH_FAST_NETLIST),$(if $(filter metal,$(LAYOUT_VARIANT)),$(SYNTH_METAL_NETLIST),$(if $(filter eco,$(LAYOUT_VARIANT)),$(SYNTH_ECO_NETLIST),$(SYNTH_NETLIST))))
+NETSIM_SYNTH ?= $(if $(filter lanes3,$(LAYOUT_VARIANT)),$(SYNTH_LANES3_NETLIST),$(if $(filter fast,$(LAYOUT_VARIANT)),$(SYNTH_FAST_NETLIST),$(if $(filter metal,$(LAYOUT_VARIANT)),$(SYNTH_METAL_NETLIST),$(if $(filter eco,$(LAYOUT_VARIANT)),$(SYNTH_ECO_NETLIST),$(SYNTH_NETLIST)))))
 
 NETSIM_KIT = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 NETSIM_SRAMS = fakeram7_2048x39 fakeram_256x64 fakeram7_256x32 fakeram7_256x256
