@@ -11,3 +11,6 @@ export FOOTPRINT_TCL = $(LANES3_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL = $(LANES3_DIR)/floorplan_post.tcl
 export MACRO_PLACEMENT_TCL = $(LANES3_DIR)/macros.tcl
 export PDN_TCL = $(LANES3_DIR)/pdn.tcl
+
+# CLOCK TREE
+export PRE_CTS_TCL = $(LANES3_DIR)/cts_pre.tcl

@@ -13,12 +13,45 @@ set clamp_region [odb::dbRegion_create $block CLAMPS]
 odb::dbBox_create $clamp_region [expr {round($clamp_x0 * $dbu)}] [expr {round($core_y0 * $dbu)}] \
   [expr {round($clamp_x1 * $dbu)}] [expr {round($fence_y1 * $dbu)}]
 set clamp_group [odb::dbGroup_create $clamp_region CLAMPS]
+
+# A copy lane's clamps stand level with its pins, so that its bus leaves the
+# column straight for the east edge and turns inside pipe B. Left free, the
+# lane-1 clamps spread up to the bank's top, and the bus then crossed pipe A's
+# flow table as high as 230 um, where only M6 runs east-west.
+set lane_ports [dict create]
+foreach bterm [$block getBTerms] {
+  if {[regexp {^copy_b_(data|valid)\[(\d+)\]$} [$bterm getName] -> field index]} {
+    set lane [expr {$field eq "data" ? $index / 384 : $index}]
+    dict set lane_ports [$bterm getNet] $lane
+    dict lappend lane_heights $lane [lindex [$bterm getFirstPinLocation] 2]
+  }
+}
+set lane_groups {}
+foreach lane {0 1 2} {
+  set heights [lsort -integer [dict get $lane_heights $lane]]
+  set lane_region [odb::dbRegion_create $block CLAMPS_$lane]
+  odb::dbBox_create $lane_region [expr {round($clamp_x0 * $dbu)}] \
+    [expr {max(round($core_y0 * $dbu), [lindex $heights 0] - round(1.08 * $dbu))}] \
+    [expr {round($clamp_x1 * $dbu)}] [expr {min(round($fence_y1 * $dbu), [lindex $heights end] + round(1.08 * $dbu))}]
+  lappend lane_groups [odb::dbGroup_create $lane_region CLAMPS_$lane]
+}
+
 foreach inst [$block getInsts] {
-  if {[regexp {^\\?(u_iso_b|u_power[./]u_clock_gate)[./]} [$inst getName]]} {
+  if {![regexp {^\\?(u_iso_b|u_power[./]u_clock_gate)[./]} [$inst getName]]} {
+    continue
+  }
+  set output [$inst getFirstOutput]
+  if {$output ne "NULL" && [dict exists $lane_ports [$output getNet]]} {
+    [lindex $lane_groups [dict get $lane_ports [$output getNet]]] addInst $inst
+  } else {
     $clamp_group addInst $inst
   }
 }
-utl::info FLW 912 "[llength [$clamp_group getInsts]] cells in the clamp column"
+set counts [list [llength [$clamp_group getInsts]]]
+foreach group $lane_groups {
+  lappend counts [llength [$group getInsts]]
+}
+utl::info FLW 912 "clamp column: [join $counts {, }] cells free and at the pins of lanes 0, 1 and 2"
 
 # PIPE-B FENCE
 assign_pipe_b

@@ -165,6 +165,48 @@ foreach {net_name x0 y0} [list power $power_x0 $power_y0 \
     }
   }
 }
+
+# The fence's north edge cuts pipe B's M9 straps at its last M8 strap, 4.6 um
+# below the edge, and the core grid has no M9 strap over the north channel, so
+# a ground bump on that edge would land on a fifth of its pad. Its straps
+# are carried on to the pad's top edge.
+set m9_boxes {}
+foreach net [$block getNets] {
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [$box getTechLayer] eq $m9} {
+        lappend m9_boxes [list $net [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+}
+set extended 0
+foreach {net_name x y} $bumps {
+  if {$net_name ne "VSS"} {
+    continue
+  }
+  set pad_top [expr {min($y + $bump_half, [$die yMax])}]
+  foreach strap $m9_boxes {
+    lassign $strap net x0 y0 x1 y1
+    if {$net ne $vss || $x1 <= $x - $bump_half || $x0 >= $x + $bump_half || $y1 <= $y - $bump_half || $y1 >= $y} {
+      continue
+    }
+    set blocked 0
+    foreach other $m9_boxes {
+      lassign $other other_net ox0 oy0 ox1 oy1
+      if {$ox0 < $x1 && $ox1 > $x0 && $oy1 > $y1 && $oy0 < $pad_top} {
+        set blocked 1
+        break
+      }
+    }
+    if {!$blocked} {
+      odb::dbSBox_create $vss_wire $m9 $x0 $y1 $x1 $pad_top STRIPE
+      incr extended
+    }
+  }
+}
+utl::info FLW 916 "$extended VSS straps carried on under bumps on the fence's edge"
+
 foreach {net_name x y} $bumps {
   set net [$block findNet $net_name]
   set bterm [$block findBTerm $net_name]
