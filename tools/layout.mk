@@ -416,7 +416,7 @@ LAYOUT_LANES3 = LAYOUT_VARIANT=lanes3 LAYOUT_CONFIG=flow/lanes3/config.mk LAYOUT
   LAYOUT_PICTURE=$(LANES3_PICTURE)
 
 .PHONY: layout-lanes3-floorplan layout-lanes3-place layout-lanes3-picture layout-lanes3-cts layout-lanes3-grt \
-  layout-lanes3-route layout-lanes3-final layout-lanes3-gds layout-lanes3-pictures
+  layout-lanes3-route layout-lanes3-final layout-lanes3-gds layout-lanes3-eco layout-lanes3-pictures
 
 layout-lanes3-floorplan: $(LAYOUT_LANES3_NETLIST)
 	$(MAKE) layout-floorplan $(LAYOUT_LANES3)
@@ -450,6 +450,13 @@ layout-lanes3-final:
 
 layout-lanes3-gds:
 	$(MAKE) layout-gds $(LAYOUT_LANES3)
+
+# The repair on sign-off's parasitics of the routed layout, which its
+# parasitics step writes with --out build/signoff/lanes3_parasitics.
+LANES3_ECO_PARASITICS ?= build/signoff/lanes3_parasitics/parasitics
+
+layout-lanes3-eco:
+	$(MAKE) layout-eco $(LAYOUT_LANES3) LAYOUT_ECO_PARASITICS=$(LANES3_ECO_PARASITICS)
 
 # The routed layout's pictures.
 layout-lanes3-pictures:
