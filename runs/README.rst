@@ -201,6 +201,61 @@ out) and the SRAMs, with its share of the core.
      - not routed
      - 36,050 (53.0%)
      - ``layout_r14.rst``
+   * - r15
+     - 60,935
+     - 299.6 x 230.9
+     - three-lane derivative, placed and repaired, r14's floorplan
+     - +26.5
+     - 0
+     - +3.1
+     - 423
+     - not routed
+     - 37,411 (55%)
+     - ``layout_r15.rst``
+   * - r16
+     - 60,935
+     - 299.6 x 230.9
+     - three-lane derivative, placed, pipe A's flow table at the bottom, rejected
+     - +19.6
+     - 0
+     - +3.2
+     - 2,393
+     - not routed
+     - about 36,700 (54%)
+     - ``layout_r16.rst``
+   * - r17
+     - 60,935
+     - 299.6 x 230.9
+     - three-lane derivative, placed, each lane's clamps level with its pins
+     - +37.2
+     - 0
+     - +7.8
+     - 280
+     - not routed
+     - 37,048 (54%)
+     - ``layout_r17.rst``
+   * - r18
+     - 60,935
+     - 299.6 x 230.9
+     - three-lane derivative, first full pass to GDS, repaired on sign-off's parasitics
+     - +15.0
+     - 0
+     - +10.0
+     - 297
+     - 0 (router)
+     - 37,333 (55%)
+     - ``layout_r18.rst``
+   * - r19
+     - 60,935
+     - 299.6 x 230.9
+     - three-lane derivative, placed, lane 0's clamps spread, rejected
+     - +36.3
+     - 0
+     - +7.2
+     - 255
+     - not routed
+     - about 36,700 (54%)
+     - ``layout_r19.rst``
 
 ``layout_outline.rst`` derives the outline and describes the floorplan.
 Run r9 is no new layout but the functional ECO of release 1.1 on r8's routed
@@ -225,5 +280,7 @@ sign-off run of each configuration, ``smilax_bie`` for release 1.0 (r8),
 and their ``--release`` sign-off runs.
 Runs r12 to r14 are placed trials of the three-lane derivative (variant
 ``lanes3``) on a trial netlist, release 1.2's RTL at three lanes with the old
-walker; their timing is at SS with ideal clocks at placement, like r1 to r5,
-and ``lanes3/`` holds their pictures.
+walker, and r15 to r19 use the derivative's own netlist. Timing of a placed run
+is at SS with ideal clocks, like r1 to r5; r18's is sign-off's extraction of
+the routed layout read by the flow's repair, and its DRC count is the
+router's, with sign-off's DRC in its record. ``lanes3/`` holds their pictures.
