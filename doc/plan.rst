@@ -1004,6 +1004,16 @@ each half has two bank columns:
   release 1.0. Macros keep R0 or MY.
 
 Pipe B's copy buses cross pipe A's half, about 150 um after the clamp column,
-within the 420 ps output budget. Over pipe A's macros no repeater can stand,
-so these paths set placement's worst slack (runs r13 and r14), and the
-floorplan gives them corridors through pipe A's half (run records from r15 on).
+within the 420 ps output budget. Over a macro only M6 runs east-west, and no
+repeater can stand there. With the clamps free to sit at any height in the
+column, each bus left the column at its registers' height, crossed pipe A's
+macros at the pin pitch and turned to its pins among pipe A's logic, where
+repair pushed its repeaters off the straight line (runs r13 to r15). The
+clamps of each copy lane therefore have a region of their own in the column,
+level with the lane's pins, so that a bus turns inside pipe B, whose routing
+it shares with nothing of pipe A, and crosses pipe A straight (run r17: +37.2
+ps at placement against +26.5, 280 gcell edges over the reserve against 423).
+The clamps rejoin the column's one group before the clock tree, whose domain
+check knows only that group. Ground bumps on the fence's north edge stand on
+ground straps carried up under their whole pad, since pipe B's straps stop
+below the north channel (run r18).
