@@ -12,7 +12,8 @@ was found in the review of release 1.1, and R28 lists the risks of the metal-onl
 pass-bit change of release 1.2. R29 was found in the review of release 1.2, and
 R30 lists the risks of release 1.3's 1.25 GHz speed grade. R31 and R32 were
 found in the review of release 1.3, R33 to R36 in the review of the three-lane
-derivative's plan, and R37 lists the derivative's own risks. Bench runs are named
+derivative's plan, and R37 lists the derivative's own risks. R38 and R39 were
+found by the derivative's bench. Bench runs are named
 by their ``+test`` argument.
 
 .. list-table::
@@ -415,3 +416,33 @@ by their ``+test`` argument.
        ``workload``, ``backpressure``, ``tables`` and ``counters``, the placed
        trial's timing and congestion in ``runs/layout_r12.rst``, and sign-off
        ``slack``, ``routing``, ``drc`` and ``ir`` on the first full pass
+   * - R38
+     - A pipe-A table write pending across a short ``rst_n`` pulse answered
+       ERROR in 3 to 4 of 8 pulses although pipe A's SRAM held the new entry,
+       against the interface's "a transfer that ends with ERROR has no
+       effect". The core clears its response registers and acknowledge at
+       the first edge of the reset, so a write performed at that edge or up to
+       one ``hclk`` period before it loses its response. Every release since
+       1.0 behaves so.
+     - moderate
+     - The interface states the exception (Smilax-BIE interface, sections
+       AHB-Lite and Resets): such a write is performed once, before the
+       reset, never replayed, and software writes the entry again after an
+       ERROR around a core reset. A change of the bridge that kept the
+       acknowledge through the reset was tried in the derivative and left out:
+       it needed unreset control registers in the crossing and still answered
+       some writes late. The releases keep the bridge as signed off.
+     - bench run ``reset_core``: short pulses 0 to 3 ``hclk`` cycles after a
+       write's address phase, ERROR with the new word accepted only where the
+       core can have performed the write before the reset, and the word read
+       again later for a replay
+   * - R39
+     - With a word buffer of four places, a mix of different six-set lists
+       missed line rate (5,860 copies per 1,000 cycles), although every list
+       alone held it: no word was read ahead of the window, so a packet whose
+       first word holds sets of two lanes left the third lane idle.
+     - serious
+     - Five places (``WORD_DEPTH`` = 5), so one word is read ahead.
+     - bench run ``workload`` (6,000 copies per 1,000 cycles) and the walker's
+       unit bench, which replays the bench's mix and checks every lane
+       against the window rule in every cycle

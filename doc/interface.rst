@@ -315,7 +315,8 @@ transfer of its own. A transfer with another size or an unaligned address ends
 with an ERROR response. Every other transfer inserts wait states while it
 crosses into the core clock and back, typically 4 to 6 ``hclk`` cycles, and ends
 with OKAY or ERROR. ERROR takes the usual two cycles. A transfer that ends
-with ERROR has no effect. An IDLE or BUSY transfer with ``hsel`` high gets a
+with ERROR has no effect, except a table write cut by a core reset (section
+Resets). An IDLE or BUSY transfer with ``hsel`` high gets a
 zero-wait OKAY.
 
 ``hreadyout`` is low while the AHB domain is in reset. A transfer whose address
@@ -615,7 +616,14 @@ Resets
 
 While ``rst_n`` is asserted, every AHB transfer ends with ERROR. A transfer that
 the core had completed before ``rst_n`` fell still ends with OKAY when its
-response reaches the AHB side after the fall. The core-reset status reaches the
+response reaches the AHB side after the fall, with one exception. The core
+clears its response registers and its acknowledge at the first ``clk`` edge
+after the fall, so a table write whose SRAM cycle ends at that edge or up to
+one ``hclk`` period before it can end with ERROR although pipe A's SRAM holds
+the new entry. Such a write is performed once, before the reset, and never
+replayed after it; a write that the core had not begun by the first edge has
+no effect. Software that sees ERROR on a table write around a core reset
+writes the entry again. The core-reset status reaches the
 AHB domain through a synchronizer and clears two to five ``hclk`` cycles after
 ``rst_n`` rises. A transfer whose address phase is in the first ``hclk`` cycle
 after ``rst_n`` rises therefore ends with ERROR, one in the second to fifth

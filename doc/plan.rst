@@ -767,7 +767,7 @@ The walker is the derivative's hardest unit. Release 1.2's walker reads one
 set-list word every second cycle and hands each lane at most one set a cycle
 from that word alone, so a two-word list of six sets takes at least four
 cycles and the rate halves. The derivative's walker reads one word a cycle,
-keeps the words in a buffer of four, and hands sets from a window made of the
+keeps the words in a buffer of five, and hands sets from a window made of the
 buffer's two oldest words that still hold sets:
 
 - Fetch. A read goes out while the buffer has a free place, a flag registered
@@ -838,14 +838,17 @@ Queue depths and packet slots
 
 - Output queue, 3 copies, and entry queue, 4 sets, as in release 1.2. Each
   lane has its own credit loop, so the third lane changes neither.
-- Word buffer, 4 words, the window included. A word holds its place from its
-  read in cycle t through the SRAM cycle and its time in the window, and the
-  place is seen free in the cycle after the word clears. At one word a cycle a
-  word stays about two cycles in the window, so a place is held four cycles,
-  which four places sustain. With six sets two to a lane both window words
-  clear in the same cycle once a packet, and the next two words are already in
-  places 2 and 3. In the walker's unit bench three places gave 2.52 cycles a
-  packet for six sets, and five the same figures as four.
+- Word buffer, 5 words, the window included. A word holds its place from its
+  read in cycle t through the SRAM cycle and its two cycles in the window, and
+  the place is seen free in the cycle after the word clears, so at one read a
+  cycle a word holds a place four cycles. Four places sustain a stream of
+  equal lists, but leave no word read ahead of the window: when a packet's
+  first word arrives the window holds that word alone, and if it has sets for
+  two lanes only (lanes 1 0 1 0 / 2 2, for example) the third lane idles for a
+  cycle that line rate never gives back. The fifth place holds that word read
+  ahead. With four places the bench's mix of eight six-set lists made 5,860
+  copies per 1,000 cycles, with five 6,000; six gave the same as five. In the
+  walker's unit bench three places gave 2.52 cycles a packet for six sets.
 - Packet slots, 6. At line rate with six sets the last set is handed in cycle
   7, the slot returns through the done register in cycle 8 and takes a new
   accept in cycle 9. At one accept every second cycle, packets taken in cycles
