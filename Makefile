@@ -43,7 +43,7 @@ SIGNOFF_LANES3_CONFIG = signoff/smilax_bie_lanes3.toml
 
 include $(wildcard tools/*.mk)
 
-.PHONY: early bench function function-1.0 function-1.1 function-fast function-lanes3 eco-source metal-source fast-source lanes3-source signoff release-1.0 release-1.1 release-1.0-views release-1.1-views release-1.2-check release-1.3 release-1.3-check release-1.0-synth-check release-1.0-place-check signoff-checks signoff-checks-fast spare-groups spare-groups-bad metal-nets-bad ir-maps ir-maps-cases sta-classes-cases views-check views-check-bad pin-map pin-map-cases \
+.PHONY: early bench function function-1.0 function-1.1 function-fast function-lanes3 eco-source metal-source fast-source lanes3-source signoff release-1.0 release-1.1 release-1.0-views release-1.1-views release-1.2-check release-1.3 release-1.3-check lanes3-pass release-1.0-synth-check release-1.0-place-check signoff-checks signoff-checks-fast signoff-checks-lanes3 spare-groups spare-groups-bad metal-nets-bad ir-maps ir-maps-cases sta-classes-cases views-check views-check-bad pin-map pin-map-cases \
   layout-picture-labelled ci clean
 
 # SIGN-OFF
@@ -146,6 +146,7 @@ signoff:
 	signoff run $(SIGNOFF_METAL_CONFIG) --only parasitics --out build/signoff/views
 	$(MAKE) layout-views layout-picture-routed layout-picture-labelled
 	$(MAKE) release-1.3
+	$(MAKE) lanes3-pass
 	$(MAKE) signoff-checks
 
 # RELEASE 1.3
@@ -161,6 +162,20 @@ release-1.3:
 	$(MAKE) layout-fast-eco
 	signoff run $(SIGNOFF_FAST_CONFIG) --only parasitics --out $(dir $(FAST_VIEW_PARASITICS))
 	$(MAKE) layout-fast-views layout-fast-pictures
+
+# THREE-LANE DERIVATIVE
+# Its first full pass (run r18 on): synthesis, floorplan and placement, tree,
+# global and detailed route, GDS, the repair on sign-off's parasitics and the
+# pictures, all in variant lanes3.
+lanes3-pass:
+	$(MAKE) synth-lanes3
+	$(MAKE) layout-lanes3-floorplan layout-lanes3-place LAYOUT_THREADS=8
+	$(MAKE) layout-check LAYOUT_VARIANT=lanes3
+	$(MAKE) layout-lanes3-cts layout-lanes3-grt LAYOUT_THREADS=8
+	$(MAKE) layout-lanes3-route layout-lanes3-final layout-lanes3-gds LAYOUT_THREADS=8
+	signoff run $(SIGNOFF_LANES3_CONFIG) --only parasitics --out build/signoff/lanes3_parasitics
+	$(MAKE) layout-lanes3-eco LAYOUT_THREADS=8
+	$(MAKE) layout-lanes3-pictures
 
 # RELEASE 1.0
 # Release 1.0's layout (run r8) from the frozen RTL: placed, routed and repaired
@@ -226,6 +241,7 @@ signoff-checks:
 	$(MAKE) -k netsim check-targets ir-maps bench-probes spare-groups || status=1; \
 	cp runs/ir_VDD.png runs/ir_VDD_SW.png runs/ir_VSS.png $(LAYOUT_VIEWS)/ || status=1; \
 	$(MAKE) signoff-checks-fast || status=1; \
+	$(MAKE) signoff-checks-lanes3 || status=1; \
 	exit $$status
 
 signoff-checks-fast:
@@ -233,6 +249,17 @@ signoff-checks-fast:
 	signoff run $(SIGNOFF_FAST_CONFIG) $(SIGNOFF_RECORD) || status=1; \
 	$(MAKE) -k netsim check-targets ir-maps spare-groups $(FAST_CHECKS) || status=1; \
 	cp $(FAST_RUNS)/ir_VDD.png $(FAST_RUNS)/ir_VDD_SW.png $(FAST_RUNS)/ir_VSS.png $(FAST_VIEWS)/ || status=1; \
+	exit $$status
+
+# The three-lane derivative's whole sign-off, its netlist runs, the scan shift
+# of every chain, the target check and the drop maps at 1.25 times peak.
+LANES3_CHECKS = LAYOUT_VARIANT=lanes3 NETSIM_WORK=build/netsim_lanes3 IR_FOLDER=build/signoff/smilax_bie_lanes3/ir \
+  IR_MAPS=runs/lanes3
+
+signoff-checks-lanes3:
+	status=0; \
+	signoff run $(SIGNOFF_LANES3_CONFIG) $(SIGNOFF_RECORD) || status=1; \
+	$(MAKE) -k netsim check-targets ir-maps $(LANES3_CHECKS) || status=1; \
 	exit $$status
 
 # SPARE CELLS
