@@ -150,3 +150,82 @@ writable only while pipe B is on, and the bit sampled one cycle late. All were
 caught, the last only once ``backpressure`` checked the exact cycle at which a
 write's new value takes over, three cycles before the first descriptor that the
 same write's cleared enable refuses.
+
+Three-lane derivative
+---------------------
+
+Review row R31 asks a test for each of the eight survivors of the draws with
+``--seed 2`` and ``--seed 3`` on release 1.2's sources. The derivative's RTL
+moved or rewrote several of their lines, so each was inserted by hand at its
+nearest equivalent into a scratch copy of the derivative's sources, one
+changed line each (the mutants in one pipe were put into both, which can only
+make them easier to catch), and the derivative's bench ran against each
+copy. Only the mutated lines were read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant (draw, number)
+     - as inserted at three lanes
+     - caught by
+     - first failing message, or why no port shows it
+   * - the bridge's ``settle`` reset constant (seed 2, 6)
+     - ``settle <= 2'b01`` in ``bie_reg_bridge.sv``, so a request pending
+       across a short ``rst_n`` pulse is replayed after it
+     - ``reset_core``
+     - ``BIFT word written across a 0.3-cycle rst_n pulse 3.25 ns after its
+       address phase answered ERROR and reads a2e265c0, old 30c8f160, new
+       a2e265c0, before the core can have written it``
+   * - a counter's carry constant, pipe A's ``PACKETS_DONE`` (seed 2, 9)
+     - the constant is gone at three lanes (the carry is a registered sum
+       bit); two versions: a carry never taken, and an extra carry as the
+       lower half passes 0x7FFF, the old mutant's effect
+     - ``counters`` and ``counters_b``
+     - ``AHB read 1002c (pipe A PACKETS_DONE) returned 00000001, expected
+       00010001`` and ``returned 0001ffff, expected 0000ffff``
+   * - a drain marker's lane test (seed 3, 31)
+     - ``marker_lane[k] == '0`` inverted, all lanes of both pipes
+     - every run that writes ``DRAIN`` on an idle pipe, ``backpressure`` among
+       them
+     - ``AHB read 10004 returned 00000001, expected 00000000``
+   * - ``mbist_mode`` in the BIFT table grant (seed 2, 11)
+     - ``~mbist_mode`` made 1 in ``table_grant``
+     - survives
+     - In ``mbist`` every access to a pipe block answers ERROR before it
+       reaches the table port, and the mode changes only while both pipes are
+       idle, so no table request is left for the grant.
+   * - ``~mbist_mode`` in the walker's read enable (seed 3, 96)
+     - the term made 1
+     - survives
+     - The walker reads only for packets in the pipe, the descriptor links are
+       not ready in ``mbist``, and the mode changes only with both pipes idle.
+   * - the clock gate's test enable (seed 2, 14)
+     - ``SE`` tied to 1
+     - survives
+     - Pipe B's clock then runs in ``OFF``, where pipe B is held in reset and
+       clamped, so only power changes.
+   * - ``core_reset_seen`` in the AHB side's ``xfer_done`` (seed 2, 108)
+     - the term made 0
+     - survives
+     - A transfer that waits for the old acknowledge to fall ends with ERROR
+       a few ``hclk`` cycles later, because the core's reset also clears the
+       acknowledge; the interface bounds no wait states.
+   * - the core-reset synchronizer's first stage never reset (seed 3, 13)
+     - a copy of ``bie_sync`` without the reset of ``meta`` for
+       ``u_core_reset_sync`` alone
+     - survives
+     - After ``hresetn`` the AHB side sees the core-reset flag one ``hclk``
+       cycle early, and the interface allows both outcomes of a transfer in
+       that window.
+
+Three of the eight are caught and five survive, each for the reason given.
+Mutant 6 is caught only since ``reset_core`` checks when the core can have
+written a word cut by a short reset (review row R38): the pulses that fall
+3.25 ns after the address phase come before the earliest SRAM cycle of the
+write, at least 4.18 ns after it, so a word written there was replayed. The
+survivors 11, 96, 14, 108 and 13 were run with the bench before that change
+of ``reset_core`` and not again after it. Four counters of the derivative
+never pass 0xFFFF in the bench (``DROPPED_INVALID`` of both pipes,
+``DROPPED_EMPTY`` of pipe A and ``DROPPED_TTL`` of pipe B): each would need a
+stream of 65,535 descriptors, about 6.5 s, which the bench's twelve runs have
+no room for.
