@@ -1020,3 +1020,42 @@ The clamps rejoin the column's one group before the clock tree, whose domain
 check knows only that group. Ground bumps on the fence's north edge stand on
 ground straps carried up under their whole pad, since pipe B's straps stop
 below the north channel (run r18).
+
+RTL freeze of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative's RTL is frozen at commit 985337e, whose patch
+(``lanes3/lanes3.patch``) holds the walker with its five-word buffer and six
+packet slots. Its first full pass on that RTL is run r20 (``make
+lanes3-pass``, record ``runs/layout_r20.rst``). From now on a change of the
+derivative's RTL needs a reason from a report, a review or a failing test,
+written in its commit.
+
+The freeze measures the area from which the outline is set, as release 1.0's
+did: standard cells of r20's final layout with taps, fillers and decaps left
+out, and the twelve SRAMs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - standard cells, 75,192 of them
+     - 11,676.0 um2
+   * - twelve SRAMs
+     - 25,638.7 um2
+   * - cells and SRAMs
+     - 37,314.7 um2
+   * - core at 52%, on the site and row grid (0.054 x 0.27 um)
+     - 305.478 x 234.900 um, 71,757 um2, 52.0%
+   * - ring
+     - 1.08 um
+   * - die
+     - 307.638 x 237.060 um, 72,929 um2, 1.30:1
+
+This outline is the derivative's die-area goal. It is 5.4% larger than the
+trial outline of runs r12 to r20 (299.592 x 230.850 um), on which the cells
+and SRAMs fill 54.9% of the core, because the new walker and the repairs
+added about 2,000 um2 to the trial's estimate. The pins fit: the six copy
+groups need 228.3 um of height and the outline gives 237.1. Closure and the
+release follow on this outline.
