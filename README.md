@@ -15,25 +15,76 @@ SRAMs and about 38,900 cells at synthesis.
 
 The three-lane derivative is a block of its own for line cards of large BIER
 domains: release 1.2's function with three lanes a pipe (`LANES` = 3), twelve
-SRAMs, line rate for six nonzero sets per packet, at 1.19 GHz, in a new outline
-at 52% utilization. Releases 1.0 to 1.3 and their targets are unchanged by it.
-Its limits are `signoff/smilax_bie_lanes3.limits.toml` (copied from the lock,
-no die-area goal until its RTL freeze) and its configuration
-`signoff/smilax_bie_lanes3.toml`.
+SRAMs, line rate for six nonzero sets per packet, at 1.19 GHz. Releases 1.0 to
+1.3 and their targets are unchanged by it. Its limits are
+`signoff/smilax_bie_lanes3.limits.toml` (copied from the lock; no die-area goal
+yet) and its configuration `signoff/smilax_bie_lanes3.toml`. Its RTL, model and
+benches are one patch, `lanes3/lanes3.patch`, applied after release 1.2's two
+to a copy in `build/lanes3_source` (`make lanes3-source`); the plan says why
+(Smilax-BIE plan, section Three-lane derivative).
 
-Closed so far:
+![Layout r20 of the derivative, first full pass](runs/lanes3/layout_final.png)
 
-- its interface (Smilax-BIE interface, section Three-lane derivative): ports,
-  the register map with the third bitmap bank at 0xA000, the line-rate rule
-  and the cost of other lists, and the cost of set-list table accesses at full
-  load;
-- the layout of its sources (Smilax-BIE plan, section Three-lane derivative):
-  one patch, `lanes3/lanes3.patch`, applied after release 1.2's two to a copy
-  in `build/lanes3_source` (`make lanes3-source`).
+Its first full pass, layout r20 (`make lanes3-pass`, `runs/layout_r20.rst`),
+passed the whole sign-off in every mode, SIGNOFF PASS with 28 checks
+(`signoff run signoff/smilax_bie_lanes3.toml --record`, working build of the
+RTL frozen at 985337e; rows `smilax_bie_lanes3` in `runs/signoff.csv`). It is
+not a release: the die-area goal of the RTL freeze is not yet in the limits,
+and r20 stands on the trial outline, on which cells and SRAMs fill 54.9% of
+the core.
 
-Open: the plan's walker, queue, floorplan and pin sections, the model, RTL and
-bench at three lanes with their function checks, the placed trial, the first
-full pass in every mode, and the RTL freeze with its outline.
+| target | limit | measured | run |
+|---|---|---|---|
+| core clock at SS, 5% OCV, every mode | 840 ps | +34.6 ps setup slack (`copy_a_ready[2]` to the lane's credit) | sign-off, r20 |
+| hold at SS, TT and FF | no violation | +26.8, +15.5, +10.1 ps | sign-off, r20 |
+| copies per 1000 cycles, six lanes, six sets a packet | at least 5985 | 6000 | bench `workload`, sign-off, r20 |
+| descriptor to first copy, idle pipe | at most 8 cycles | 8 | bench `latency`, sign-off, r20 |
+| copies lost to set-list accesses under six-set load | at most 3 an access | 39 for 13 accesses | bench `tables`, sign-off, r20 |
+| port registers near the mean clock arrival | 42 ps | 16.2 ps at FF | sign-off, r20 |
+| clock slew | 60 ps | 26.6 ps at TT | sign-off, r20 |
+| static drop at the workload (2.4% holds 3% at 1.25 times peak) | 2.4% | 1.26% VDD, 1.14% VDD_SW, 1.50% VSS | sign-off `ir`, r20 |
+| power at TT, workload | | 177.2 mW | sign-off `power`, r20 |
+| synthesized cells | at most 1.5 times 102,000 | 62,728 | sign-off `size`, r20 |
+| bench coverage, mutants | 90%; 85% and 70% | 99.77% lines, 99.73% branches; 29 of 30, 18 of 20 | sign-off, r20 |
+| final layout equal to the RTL | proved | proved (2,346 outputs, 17,081 registers) | sign-off `equiv` and `rtl`, r20 |
+| scan chains | about 500 flops | 18 always-on and 17 pipe-B chains of 484 and 485, AHB 113 | r20 `scan_chains.txt` |
+| placed timing, trial | within 5% of the period | -0.17 ps at placement | r20, 3_6 |
+| outline at RTL freeze | 52%, about 1.3:1 | 307.638 x 237.060 um, 72,929 um2, 1.08 um ring | plan, from r20's cells and SRAMs |
+
+Closed:
+
+- interface (Smilax-BIE interface, section Three-lane derivative): ports, the
+  register map with bank 2 at 0xA000, the line-rate rule max(2, W, L) for
+  lists of up to eight sets and the cost of other lists, the set-list access
+  cost at full load; and the exception that a table write cut by a core reset
+  can answer ERROR though written, as in every release (review row R38);
+- plan (sections Three-lane derivative to RTL freeze of the derivative): the
+  walker's two-word window and five-word buffer, the cycle table to the first
+  copy in cycle 8, six packet slots, set-list sharing, the lane count's other
+  effects, cells estimated (51,000) against measured (62,728), pins before the
+  outline, the floorplan with each copy lane's clamps level with its pins;
+  review rows R31 to R39;
+- model, RTL and bench at three lanes: 12 runs in 29 s, the new `rates` and
+  `counters_b`, bank windows and alias addresses, the set-list cost, and the
+  kills of three of the eight seed-2 and seed-3 survivors, five left with
+  their reasons (`runs/mutants.rst`, R31); the walker's unit bench
+  (`tb/unit/walker_tb.sv` in the patch);
+- placed trials r12 to r19 and the first full pass r20 with sign-off in every
+  mode, and the RTL freeze at 985337e with its outline.
+
+Open:
+
+- the die-area goal (72,929 um2) is to enter the limits; closure on that
+  outline and the release follow;
+- eqcheck gave no answer on the derivative's synthesized netlist (inconclusive
+  after 12 minutes, `make equivalence-lanes3`), so CI leaves it out; sign-off's
+  `rtl` and `equiv` prove the netlist and the final layout equal to the RTL;
+- the walker's rate misses max(2, W, L) for lists of three or more words whose
+  words each hold few lanes (about 6 cycles against 4 for twelve sets), a limit
+  the interface states;
+- four counters never pass 0xFFFF in the bench (`runs/mutants.rst`);
+- no hand-off views, spare cells or metal fill for the derivative yet; the
+  uninterrupted fresh-clone `make signoff` of R32 belongs to its release.
 
 ## Release 1.3
 
