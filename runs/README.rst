@@ -256,6 +256,17 @@ out) and the SRAMs, with its share of the core.
      - not routed
      - about 36,700 (54%)
      - ``layout_r19.rst``
+   * - r20
+     - 62,728
+     - 299.6 x 230.9
+     - three-lane derivative's first full pass on the frozen RTL, to GDS, signed off
+     - +34.6
+     - 0
+     - +10.1
+     - 350
+     - 0
+     - 37,315 (54.9%)
+     - ``layout_r20.rst``
 
 ``layout_outline.rst`` derives the outline and describes the floorplan.
 Run r9 is no new layout but the functional ECO of release 1.1 on r8's routed
