@@ -425,11 +425,18 @@ sign-off of the placed design, the floorplan and scan checks, the wrapper bench
 and its bad cases, the committed views against the synthesized netlist, the pin
 map, and the bad cases of the floorplan check, the target check, the views
 check, the spare-group table, the metal ECO's routed-net list, the drop
-maps and the endpoint classes. `.ci/run` calls it. It passed at commit a41490c in a fresh clone with an
+maps and the endpoint classes. Beside these, after the patched copies are
+made, it runs the three-lane derivative's bench with coverage and mutants, its
+synthesis, its floorplan and placement, and the early sign-off of the placed
+design. `.ci/run` calls it. It passed at commit f2c7622 in a fresh clone with
+an empty `HOME`, 31 steps in 21 minutes beside the derivative's whole
+sign-off run. It passed at commit a41490c in a fresh clone with an
 empty `HOME`, 26 steps in 14.5 minutes beside a whole `make signoff` run
 (`runs/release_1.3.rst`), and again at f43acf0 in 16.8 minutes on its own.
 
-Other targets: `make synth` (release 1.0), `make synth-eco` (release 1.1),
+Other targets: `make lanes3-pass` (the derivative's full pass, layout r20),
+`make signoff-checks-lanes3` (its whole sign-off and own checks),
+`make function-lanes3`, `make synth-lanes3`, `make synth` (release 1.0), `make synth-eco` (release 1.1),
 `make synth-metal` (release 1.2), `make synth-fast` (release 1.3),
 `make release-1.3` (the fast part's layout and views), `make function-fast`
 (release 1.2's bench at 800 ps), `make layout-sta` (endpoint slacks by class,
@@ -444,10 +451,12 @@ from a clean checkout: the layouts of releases 1.0 and 1.1, the metal ECO of
 release 1.2 on r9, its hand-off views (GDS, LEF, Liberty at each corner,
 netlist, SPEF, SDC by mode, UPF, scan chains, drop maps) in `build/views`, the
 layout pictures, release 1.3's fast part from its own synthesis with its views
-in `build/views_fast`, and for both parts the whole sign-off, the netlist
-simulations, the target check, the drop maps and the spare-group table, with
-the wrapper bench once; with `SIGNOFF_RECORD=--record` it renews release 1.2's
-and release 1.3's rows in `runs/signoff.csv`. `make release-1.3-check` compares
+in `build/views_fast`, the three-lane derivative's full pass (`make
+lanes3-pass`), and for the three the whole sign-off, the netlist simulations,
+the target check and the drop maps, with the spare-group table of both parts
+and the wrapper bench once; with `SIGNOFF_RECORD=--record` it renews their
+rows in `runs/signoff.csv`. No whole `make signoff` has run since the
+derivative joined it; its steps ran one by one for r20. `make release-1.3-check` compares
 r11's final DEF, netlist and chain list with `release/1.3/layout.sha256`. `make pin-map` prints the pins and bumps from the
 committed abstract. `build/` holds every result and can be a link to a larger
 disk.
@@ -456,7 +465,8 @@ disk.
 
 The project needs the installed sign-off command, `signoff`, which checks the
 bench, coverage, mutants, equivalence, crossings, timing in every mode, layout,
-power and drop, DRC and LVS against `signoff/smilax_bie_fast.toml` (release
+power and drop, DRC and LVS against `signoff/smilax_bie_lanes3.toml` (the
+three-lane derivative, with its own limits), `signoff/smilax_bie_fast.toml` (release
 1.3, the fast part), `signoff/smilax_bie_metal.toml` (release 1.2),
 `signoff/smilax_bie_eco.toml` (release 1.1) or `signoff/smilax_bie.toml`
 (release 1.0) and the specification's limits in
@@ -473,16 +483,17 @@ KLayout).
 |---|---|
 | `rtl/` | RTL, one module per file, frozen at release 1.0 |
 | `eco/` | the changes of releases 1.1 and 1.2, patches on the RTL and benches |
+| `lanes3/` | the three-lane derivative's RTL, model and benches, one patch on release 1.2's copy |
 | `macros/` | simulation models of the SRAMs and of the two kit cells the RTL instantiates |
 | `model/` | transaction-level reference model |
 | `tb/` | top-level bench and unit benches |
 | `constraints/`, `upf/` | timing constraints by mode, power intent |
-| `flow/` | floorplan, grid, scan, placement and layout scripts |
+| `flow/` | floorplan, grid, scan, placement and layout scripts; `flow/lanes3/` those of the three-lane derivative |
 | `tools/` | everything that names the team's four tools |
-| `signoff/` | sign-off configurations of the four releases, locked limits, open items |
+| `signoff/` | sign-off configurations of the four releases and the three-lane derivative, locked limits, open items |
 | `scripts/` | own checks and CI steps |
 | `tests/cases/` | inputs that our checks must fail on |
 | `doc/` | plan, interface, design review |
-| `runs/` | run table, run records, layout pictures; `runs/fast/` those of the fast part |
+| `runs/` | run table, run records, layout pictures; `runs/fast/` those of the fast part, `runs/lanes3/` those of the derivative |
 | `release/` | checksums of the layouts of releases 1.0 to 1.3, and the committed views of 1.0 and 1.1 |
 | `views/` | hand-off views of release 1.2, the standard part, and in `views/fast/` of release 1.3, the fast part |
