@@ -262,7 +262,12 @@ if {$routed == 0} {
 result "M7 reservation" [expr {[llength $messages] == 0}] [join [concat [list $summary] $messages] "; "]
 
 # CLAMPS
-# 826 AND cells in u_iso_b, each outside the pipe-B fence and on VDD.
+# The planned AND cells in u_iso_b (826, or CHECK_CLAMPS), each outside the
+# pipe-B fence and on VDD.
+set planned_clamps 826
+if {[info exists ::env(CHECK_CLAMPS)] && $::env(CHECK_CLAMPS) ne ""} {
+  set planned_clamps $::env(CHECK_CLAMPS)
+}
 set region [$block findRegion PIPE_B]
 set fence ""
 if {$region ne "NULL" && [llength [$region getBoundaries]] > 0} {
@@ -294,8 +299,8 @@ foreach inst [$block getInsts] {
     lappend messages "$name is on '[supply_of $inst]'"
   }
 }
-if {$clamps != 826} {
-  lappend messages "$clamps clamps, planned 826"
+if {$clamps != $planned_clamps} {
+  lappend messages "$clamps clamps, planned $planned_clamps"
 }
 result clamps [expr {[llength $messages] == 0}] [join [concat [list "$clamps AND cells in u_iso_b"] $messages] "; "]
 
