@@ -14,6 +14,9 @@ NETSIM_SOURCE = $(if $(filter lanes3,$(LAYOUT_VARIANT)),$(LANES3_SOURCE)/,$(if $
 NETSIM_TB ?= $(NETSIM_SOURCE)tests/netsim/netsim_tb.sv
 NETSIM_SYNTH ?= $(if $(filter lanes3,$(LAYOUT_VARIANT)),$(SYNTH_LANES3_NETLIST),$(if $(filter fast,$(LAYOUT_VARIANT)),$(SYNTH_FAST_NETLIST),$(if $(filter metal,$(LAYOUT_VARIANT)),$(SYNTH_METAL_NETLIST),$(if $(filter eco,$(LAYOUT_VARIANT)),$(SYNTH_ECO_NETLIST),$(SYNTH_NETLIST)))))
 
+# Pipe B's clamps that the target check expects: 1,219 at three lanes.
+CHECK_CLAMPS ?= $(if $(filter lanes3,$(LAYOUT_VARIANT)),1219,826)
+
 NETSIM_KIT = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 NETSIM_SRAMS = fakeram7_2048x39 fakeram_256x64 fakeram7_256x32 fakeram7_256x256
 NETSIM_LISTS = $(NETSIM_WORK)/smilax_bie.v $(NETSIM_WORK)/design.svh $(NETSIM_WORK)/pipe_b_outputs.svh \
@@ -184,7 +187,7 @@ bench-probes-bad: $(PROBE_SOURCE)/design.json
 
 # LAYOUT TARGETS
 check-targets:
-	LAYOUT_DEF=$(NETSIM_DEF) SYNTH_NETLIST=$(NETSIM_SYNTH) openroad -no_init -exit scripts/check_targets.tcl
+	LAYOUT_DEF=$(NETSIM_DEF) SYNTH_NETLIST=$(NETSIM_SYNTH) CHECK_CLAMPS=$(CHECK_CLAMPS) openroad -no_init -exit scripts/check_targets.tcl
 
 check-targets-bad:
 	! LAYOUT_DEF=tests/cases/targets_bad.def SYNTH_NETLIST=tests/cases/targets_bad_synth.v openroad -no_init -exit scripts/check_targets.tcl
