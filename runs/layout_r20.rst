@@ -91,3 +91,27 @@ signoff/smilax_bie_lanes3.toml --record``, working build of the patch at
 
 The deck judged 144 of the die's 720 windows. The mutant draw caught 29 of
 30 and 18 of 20; its survivors were not examined in this run.
+
+Own checks
+----------
+
+- Drop maps at 1.25 times the workload's peak with twelve SRAMs (``make
+  ir-maps`` on sign-off's drop of r20, ``lanes3/ir_*.png``): 1.57% on VDD,
+  1.42% on VDD_SW and 1.87% on VSS, against the 3% of the specification.
+- Target check (``make check-targets LAYOUT_VARIANT=lanes3``): SLVT 11.6% of
+  75,192 cells, outline 1.298:1, bumps, the M7 reservation (33.3% of the
+  tracks, no wire of ours in them), 1,219 clamps, the pipe-B region and the
+  added cells pass; utilization fails at 54.9% against 50% to 54%, since r20
+  stands on the trial outline. The freeze's outline is sized for 52% (plan,
+  section RTL freeze of the derivative).
+- Scan shift through every chain on the final netlist (``make netsim-scan``):
+  36 of 36 chains pass.
+- Four-state runs on the final netlist (``make netsim``): functional,
+  power-on and reset runs pass. The shift run first failed, because the
+  bench loaded the sequencer's codes three edges apart while r20's state flops
+  stand at chain positions 479, 480 and 482, so a later load overwrote bit 0
+  of the one before. The chain shifted correctly edge by edge. The bench now
+  spaces its loads one more than the spread of the positions, and the shift
+  run passes on r20 (``make netsim-shift`` with the patch at af71ab3); it
+  still fails on the clamp fault of ``make netsim-bad`` and on a chain with
+  one flop skipped.
