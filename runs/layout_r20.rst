@@ -107,7 +107,9 @@ Own checks
 - Scan shift through every chain on the final netlist (``make netsim-scan``):
   36 of 36 chains pass.
 - Four-state runs on the final netlist (``make netsim``): functional,
-  power-on and reset runs pass. The shift run first failed, because the
+  power-on and reset runs pass, and the memory test over the twelve SRAMs
+  with restarts around the last read passes (``BIST_STATUS 0000000f after
+  the last test``). The shift run first failed, because the
   bench loaded the sequencer's codes three edges apart while r20's state flops
   stand at chain positions 479, 480 and 482, so a later load overwrote bit 0
   of the one before. The chain shifted correctly edge by edge. The bench now
