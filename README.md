@@ -33,6 +33,15 @@ not a release: the die-area goal of the RTL freeze is not yet in the limits,
 and r20 stands on the trial outline, on which cells and SRAMs fill 54.9% of
 the core.
 
+RTL freeze: the derivative's RTL is frozen at commit 985337e (Smilax-BIE
+plan, section RTL freeze of the derivative). Its cells and SRAMs measure
+37,314.7 um2 on r20 (11,676.0 um2 of 75,192 standard cells, taps, fillers and
+decaps left out, and 25,638.7 um2 of SRAMs), and 52% gives a core of 305.478 x
+234.900 um and, with the 1.08 um ring, a die of 307.638 x 237.060 um, 72,929
+um2 at 1.30:1, the derivative's die-area goal. Later RTL changes need a reason
+from a report, a review or a failing test. The bench has changed since, and
+the RTL has not.
+
 | target | limit | measured | run |
 |---|---|---|---|
 | core clock at SS, 5% OCV, every mode | 840 ps | +34.6 ps setup slack (`copy_a_ready[2]` to the lane's credit) | sign-off, r20 |
