@@ -229,3 +229,18 @@ never pass 0xFFFF in the bench (``DROPPED_INVALID`` of both pipes,
 ``DROPPED_EMPTY`` of pipe A and ``DROPPED_TTL`` of pipe B): each would need a
 stream of 65,535 descriptors, about 6.5 s, which the bench's twelve runs have
 no room for.
+
+The whole sign-off run of the derivative's layout r20 caught 29 of 30 and 18
+of 20 in its default draw, above the bars, and left three survivors::
+
+  0 (all): rtl/bie_lane.sv:271: u_pipe_a.g_lane[2].u_lane.output_valid stuck at 0 in '!output_valid',
+    in the logic of u_pipe_a.g_lane[2].u_lane.empty
+  96 (control): rtl/bie_mbist.sv:50: u_pipe_a.u_mbist.start stuck at 0 in '!start',
+    in the logic of u_pipe_a.u_mbist.stepping
+  109 (control): rtl/bie_table_port.sv:312: 'state == REPLY' stuck at 1, in the logic of
+    u_pipe_a.u_table.rsp_rdata
+
+Survivor 96 is release 1.0's survivor 97 again: the derivative's ``mbist``
+run was trimmed to three restarts a pipe to stay within the run's time, and
+pipe A no longer restarts in the cycle of its last read, which is where the
+mutant shows. Their better tests are not in the bench yet, and they stand open.

@@ -92,6 +92,11 @@ Open:
   words each hold few lanes (about 6 cycles against 4 for twelve sets), a limit
   the interface states;
 - four counters never pass 0xFFFF in the bench (`runs/mutants.rst`);
+- three mutants of the derivative's default draw survive r20's whole run: lane
+  2's `output_valid` in its `empty` term, pipe A's memory-test restart in the
+  cycle of the last read (caught in earlier releases; the bench's trimmed
+  `mbist` run no longer restarts pipe A at that cycle) and the table port's
+  `state == REPLY` in its read data; their better tests are not yet in;
 - no hand-off views, spare cells or metal fill for the derivative yet; the
   uninterrupted fresh-clone `make signoff` of R32 belongs to its release.
 
@@ -439,7 +444,7 @@ made, it runs the three-lane derivative's bench with coverage and mutants, its
 synthesis, its floorplan and placement, and the early sign-off of the placed
 design. `.ci/run` calls it. It passed at commit f2c7622 in a fresh clone with
 an empty `HOME`, 31 steps in 21 minutes beside the derivative's whole
-sign-off run. It passed at commit a41490c in a fresh clone with an
+sign-off run, and again at 3917259 in 17 minutes. It passed at commit a41490c in a fresh clone with an
 empty `HOME`, 26 steps in 14.5 minutes beside a whole `make signoff` run
 (`runs/release_1.3.rst`), and again at f43acf0 in 16.8 minutes on its own.
 
