@@ -444,9 +444,9 @@ made, it runs the three-lane derivative's bench with coverage and mutants, its
 synthesis, its floorplan and placement, and the early sign-off of the placed
 design. `.ci/run` calls it. It passed at commit f2c7622 in a fresh clone with
 an empty `HOME`, 31 steps in 21 minutes beside the derivative's whole
-sign-off run, and again at 3917259 in 11 minutes on its own. It passed at commit a41490c in a fresh clone with an
-empty `HOME`, 26 steps in 14.5 minutes beside a whole `make signoff` run
-(`runs/release_1.3.rst`), and again at f43acf0 in 16.8 minutes on its own.
+sign-off run, and again at 3917259 in 11 minutes on its own. Before the
+derivative joined, it ran its 26 steps in turn, in 14.5 to 16.8 minutes
+(commits a41490c and f43acf0, `runs/release_1.3.rst`).
 
 Other targets: `make lanes3-pass` (the derivative's full pass, layout r20),
 `make signoff-checks-lanes3` (its whole sign-off and own checks),
