@@ -96,7 +96,9 @@ Open:
   2's `output_valid` in its `empty` term, pipe A's memory-test restart in the
   cycle of the last read (caught in earlier releases; the bench's trimmed
   `mbist` run no longer restarts pipe A at that cycle) and the table port's
-  `state == REPLY` in its read data; their better tests are not yet in;
+  `state == REPLY` in its read data; their better tests are not yet in (a
+  first set also held `hrdata` at 0 on pipe-block writes, which the interface
+  does not promise, failed `backpressure` on the RTL and was not taken);
 - no hand-off views, spare cells or metal fill for the derivative yet; the
   uninterrupted fresh-clone `make signoff` of R32 belongs to its release.
 
