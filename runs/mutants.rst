@@ -244,3 +244,16 @@ Survivor 96 is release 1.0's survivor 97 again: the derivative's ``mbist``
 run was trimmed to three restarts a pipe to stay within the run's time, and
 pipe A no longer restarts in the cycle of its last read, which is where the
 mutant shows. Their better tests are not in the bench yet, and they stand open.
+
+The bench then got a test for each (patch at the commit after b41c194): a
+packet with a single set held on each lane in turn must keep ``STATUS`` busy
+(survivor 0, ``backpressure``: ``AHB read 10008 returned 00000001, expected
+00000000``), pipe A's memory test restarts in the cycle of its last read again
+(survivor 96, ``mbist``: ``BIST_STATUS 00000003 after the restarts 0 cycles
+from the last read, expected 00000000``), and ``hrdata`` must be 0 at the OKAY
+of a table write, which the interface now states (survivor 109, ``latency``:
+``AHB write 18800 answered OKAY with hrdata ffffffff, expected 0``). The
+function checks with that bench, on a scratch copy of the sources, caught 30
+of 30 and 20 of 20 (two others proved equivalent), with coverage unchanged.
+A first version of the ``hrdata`` check also covered register writes, which
+return the register, and failed on ``DRAIN``; it was narrowed to table writes.
