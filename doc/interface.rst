@@ -332,7 +332,9 @@ Address map
 ``haddr[17:16]`` selects the block: 0 the global registers, 1 pipe A, 2 pipe B.
 Block 3 and every address not listed below answer ERROR, as do a write to a
 read-only register and the counters of lanes at or above ``LANES``. A read of a
-write-only register returns 0 with OKAY. The pipe block holds two bitmap
+write-only register returns 0 with OKAY. ``hrdata`` is 0 in the data phase
+of a table write (pipe offsets 0x4000 and up), whatever its response, so no
+table data is seen on a write. The pipe block holds two bitmap
 banks from 0xC000; the three-lane derivative places its third bank below them
 (section Three-lane derivative).
 

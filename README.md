@@ -92,13 +92,12 @@ Open:
   words each hold few lanes (about 6 cycles against 4 for twelve sets), a limit
   the interface states;
 - four counters never pass 0xFFFF in the bench (`runs/mutants.rst`);
-- three mutants of the derivative's default draw survive r20's whole run: lane
-  2's `output_valid` in its `empty` term, pipe A's memory-test restart in the
-  cycle of the last read (caught in earlier releases; the bench's trimmed
-  `mbist` run no longer restarts pipe A at that cycle) and the table port's
-  `state == REPLY` in its read data; their better tests are not yet in (a
-  first set also held `hrdata` at 0 on pipe-block writes, which the interface
-  does not promise, failed `backpressure` on the RTL and was not taken);
+- the three mutants that survived r20's whole run now have tests (a copy held
+  alone on each lane keeps `STATUS` busy, pipe A's memory test restarts in the
+  cycle of its last read, `hrdata` is 0 on table writes, which the interface
+  now states); with them the function checks caught 30 of 30 and 20 of 20 on a
+  scratch copy of the sources, but no whole sign-off has run with this bench;
+  `counters` and `counters_b` take about 7 s each;
 - no hand-off views, spare cells or metal fill for the derivative yet; the
   uninterrupted fresh-clone `make signoff` of R32 belongs to its release.
 
