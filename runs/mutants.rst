@@ -252,8 +252,9 @@ packet with a single set held on each lane in turn must keep ``STATUS`` busy
 (survivor 96, ``mbist``: ``BIST_STATUS 00000003 after the restarts 0 cycles
 from the last read, expected 00000000``), and ``hrdata`` must be 0 at the OKAY
 of a table write, which the interface now states (survivor 109, ``latency``:
-``AHB write 18800 answered OKAY with hrdata ffffffff, expected 0``). The
-function checks with that bench, on a scratch copy of the sources, caught 30
-of 30 and 20 of 20 (two others proved equivalent), with coverage unchanged.
+``AHB write 18800 answered OKAY with hrdata ffffffff, expected 0``). With that
+bench, CI's ``make function-lanes3`` in a fresh clone of commit 3a3cecf caught
+30 of 30 and 20 of 20 (two others proved equivalent), with coverage unchanged
+at 99.77% of lines and 99.73% of branches.
 A first version of the ``hrdata`` check also covered register writes, which
 return the register, and failed on ``DRAIN``; it was narrowed to table writes.

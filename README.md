@@ -95,8 +95,9 @@ Open:
 - the three mutants that survived r20's whole run now have tests (a copy held
   alone on each lane keeps `STATUS` busy, pipe A's memory test restarts in the
   cycle of its last read, `hrdata` is 0 on table writes, which the interface
-  now states); with them the function checks caught 30 of 30 and 20 of 20 on a
-  scratch copy of the sources, but no whole sign-off has run with this bench;
+  now states); with them CI's `make function-lanes3` at 3a3cecf caught 30 of
+  30 and 20 of 20, with coverage unchanged, but no whole sign-off has run with
+  this bench;
   `counters` and `counters_b` take about 7 s each;
 - no hand-off views, spare cells or metal fill for the derivative yet; the
   uninterrupted fresh-clone `make signoff` of R32 belongs to its release.
@@ -445,7 +446,8 @@ made, it runs the three-lane derivative's bench with coverage and mutants, its
 synthesis, its floorplan and placement, and the early sign-off of the placed
 design. `.ci/run` calls it. It passed at commit f2c7622 in a fresh clone with
 an empty `HOME`, 31 steps in 21 minutes beside the derivative's whole
-sign-off run, and again at 3917259 in 11 minutes on its own. Before the
+sign-off run, again at 3917259 in 11 minutes on its own, and at 3a3cecf,
+with the bench's last tests, in 10 minutes. Before the
 derivative joined, it ran its 26 steps in turn, in 14.5 to 16.8 minutes
 (commits a41490c and f43acf0, `runs/release_1.3.rst`).
 
