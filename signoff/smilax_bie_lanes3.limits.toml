@@ -85,3 +85,12 @@ min = 5985
 [[goal]]
 figure = "bench_first_copy_cycles"   # descriptor handshake to first copy handshake, idle pipe
 max = 8
+
+# OUTLINE
+# 52% utilization of the cells and SRAMs measured at the derivative's RTL freeze
+# (37,314.7 um2, layout r20), 1.30:1, with a 1.08 um ring: 72,929 um2. The band
+# is 2% either side, utilization between about 51% and 53%.
+[[goal]]
+figure = "die_area_um2"
+min = 71450
+max = 74400
