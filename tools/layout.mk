@@ -412,11 +412,16 @@ LAYOUT_LANES3_NETLIST ?= $(SYNTH_LANES3_NETLIST)
 LANES3_RUNS = runs/lanes3
 LANES3_PICTURE ?= $(LANES3_RUNS)/layout_placed.png
 LAYOUT_LANES3_RESULTS = $(LAYOUT_WORK)/results/asap7/smilax_bie/lanes3
+# Spare groups as release 1.3's flow places them, 72 of them: 1% of the
+# derivative's placed cells, as 48 were of release 1.0's, and three groups for
+# every two of release 1.3, as it has three lanes a pipe for two.
+LANES3_SPARE_GROUPS ?= 72
 LAYOUT_LANES3 = LAYOUT_VARIANT=lanes3 LAYOUT_CONFIG=flow/lanes3/config.mk LAYOUT_NETLIST=$(LAYOUT_LANES3_NETLIST) \
-  LAYOUT_PICTURE=$(LANES3_PICTURE)
+  LAYOUT_PICTURE=$(LANES3_PICTURE) LAYOUT_FLOW_ARGS=FLOW_SPARE_GROUPS=$(LANES3_SPARE_GROUPS)
 
 .PHONY: layout-lanes3-floorplan layout-lanes3-place layout-lanes3-picture layout-lanes3-cts layout-lanes3-grt \
-  layout-lanes3-route layout-lanes3-final layout-lanes3-gds layout-lanes3-eco layout-lanes3-pictures
+  layout-lanes3-route layout-lanes3-final layout-lanes3-gds layout-lanes3-eco layout-lanes3-pictures \
+  layout-lanes3-views layout-lanes3-views-commit
 
 layout-lanes3-floorplan: $(LAYOUT_LANES3_NETLIST)
 	$(MAKE) layout-floorplan $(LAYOUT_LANES3)
@@ -465,3 +470,19 @@ layout-lanes3-pictures:
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(LAYOUT_LANES3_RESULTS)/6_final.def \
 	  LAYOUT_PICTURE=$(LAYOUT_WORK)/layout_lanes3_routed.png LAYOUT_PICTURE_VIEW=routing openroad -no_init -exit flow/picture.tcl
 	convert $(LAYOUT_WORK)/layout_lanes3_routed.png -resize 800x -colors 64 $(LANES3_RUNS)/layout_routed.png
+
+# The hand-off views of the derivative's final layout on sign-off's extraction
+# of it, which its parasitics step writes with --out build/signoff/views_lanes3:
+# the abstract and timing views, checked against the final netlist, with the
+# netlist, parasitics, GDS, constraints, power intent and scan chains, in
+# build/views_lanes3. The abstract and timing views are committed under
+# views/lanes3/.
+LANES3_VIEWS = build/views_lanes3
+LANES3_VIEW_PARASITICS ?= build/signoff/views_lanes3/parasitics
+
+layout-lanes3-views:
+	$(MAKE) layout-views $(LAYOUT_LANES3) LAYOUT_VIEWS=$(LANES3_VIEWS) LAYOUT_VIEW_PARASITICS=$(LANES3_VIEW_PARASITICS)
+
+layout-lanes3-views-commit:
+	mkdir -p views/lanes3
+	cp $(addprefix $(LANES3_VIEWS)/,$(LAYOUT_VIEWS_COMMITTED)) views/lanes3/

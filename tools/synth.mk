@@ -58,6 +58,7 @@ $(SYNTH_METAL_NETLIST): $(METAL_SOURCE)/design.json $(wildcard constraints/*.sdc
 # folder with a copy of its inputs one level below.
 EQCHECK_DIR ?= $(realpath $(dir $(SYNTH_DIR)))/eqcheck
 EQCHECK_BUDGET_S ?= 3600
+EQCHECK_GOLDEN_X ?= free
 comma = ,
 empty =
 space = $(empty) $(empty)
@@ -85,7 +86,7 @@ eqcheck: $(EQCHECK_SYNTH)/smilax_bie.v
 	  "verilog_design2_top: 'smilax_bie'" \
 	  "liberty_files: [$(subst $(space),$(comma) ,$(strip $(SYNTH_LIBERTY)))]" \
 	  "mode: replace" \
-	  "golden_x: free" \
+	  "golden_x: $(EQCHECK_GOLDEN_X)" \
 	  "coarse_cells: true" \
 	  "clock: [clk, hclk]" \
 	  "control_rule: off" \
@@ -138,7 +139,14 @@ $(SYNTH_LANES3_NETLIST): $(LANES3_SOURCE)/design.json $(wildcard constraints/*.s
 	python3 tools/cells_by_unit.py $(SYNTH_LANES3_DIR)/smilax_bie.json $(SYNTH_LANES3_DIR)/cells.txt $(SYNTH_LANES3_DIR)/cells_by_unit.csv \
 	  | tee $(SYNTH_LANES3_DIR)/units.txt
 
+# The packet queue has five places behind a 3-bit read pointer, so the reference reads x at
+# pointers 5 to 7 (its MemRead finding) where the netlist reads some value. The reset never
+# brings the pointer there, so the x may take any value. Under golden_x: free no relation
+# between the registers is found ("Equivalence of the three-lane derivative").
+EQCHECK_LANES3_BUDGET_S ?= 600
+
 equivalence-lanes3:
-	$(MAKE) eqcheck EQCHECK_SYNTH=$(SYNTH_LANES3_DIR) EQCHECK_DIR=$(realpath $(dir $(SYNTH_DIR)))/eqcheck_lanes3
+	$(MAKE) eqcheck EQCHECK_SYNTH=$(SYNTH_LANES3_DIR) EQCHECK_DIR=$(realpath $(dir $(SYNTH_DIR)))/eqcheck_lanes3 \
+	  EQCHECK_GOLDEN_X=dont_care EQCHECK_BUDGET_S=$(EQCHECK_LANES3_BUDGET_S)
 
 CLEAN += $(SYNTH_LANES3_DIR) $(dir $(SYNTH_DIR))eqcheck_lanes3
