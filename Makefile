@@ -25,7 +25,8 @@ SIGNOFF_METAL_CONFIG = signoff/smilax_bie_metal.toml
 
 # RELEASE 1.3
 # The speed grade keeps release 1.2's function and RTL. Its design file is
-# release 1.2's with clk at a period and a target of 0.8 ns.
+# release 1.2's with clk at a period and a target of 0.8 ns, and the 800-ps
+# constraints as the flow's.
 FAST_SOURCE = build/fast_source
 SIGNOFF_FAST_CONFIG = signoff/smilax_bie_fast.toml
 FAST_ECO_PARASITICS = build/signoff/fast/parasitics
@@ -44,7 +45,7 @@ SIGNOFF_LANES3_CONFIG = signoff/smilax_bie_lanes3.toml
 include $(wildcard tools/*.mk)
 
 .PHONY: early bench function function-1.0 function-1.1 function-fast function-lanes3 eco-source metal-source fast-source lanes3-source signoff release-1.0 release-1.1 release-1.0-views release-1.1-views release-1.2-check release-1.3 release-1.3-check lanes3-pass release-1.0-synth-check release-1.0-place-check signoff-checks signoff-checks-fast signoff-checks-lanes3 spare-groups spare-groups-bad metal-nets-bad ir-maps ir-maps-cases sta-classes-cases views-check views-check-bad pin-map pin-map-cases \
-  layout-picture-labelled ci clean
+  layout-picture-labelled layout-lanes3-picture-labelled ci clean
 
 # SIGN-OFF
 # Constraints and taps of one netlist or DEF, by default the synthesized netlist, for example
@@ -104,6 +105,7 @@ $(FAST_SOURCE)/design.json: $(METAL_SOURCE)/design.json
 	python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); \
 	  clocks = [clock for clock in design["clocks"] if clock["port"] == "clk"]; assert len(clocks) == 1; \
 	  clocks[0].update(period_ns=0.8, target_ns=0.8); \
+	  assert design["flow"]["sdc"] == ["constraints/func.sdc"]; design["flow"]["sdc"] = ["constraints/func_fast.sdc"]; \
 	  json.dump(design, open(sys.argv[2], "w"), indent=2)' $< $@
 
 # The copy with the derivative's change, made from release 1.2's copy.
@@ -164,9 +166,9 @@ release-1.3:
 	$(MAKE) layout-fast-views layout-fast-pictures
 
 # THREE-LANE DERIVATIVE
-# Its first full pass (run r18 on): synthesis, floorplan and placement, tree,
-# global and detailed route, GDS, the repair on sign-off's parasitics and the
-# pictures, all in variant lanes3.
+# Synthesis, floorplan and placement, tree, global and detailed route, GDS, the
+# repair on sign-off's parasitics, the pictures, and the views on sign-off's
+# parasitics of the result, all in variant lanes3.
 lanes3-pass:
 	$(MAKE) synth-lanes3
 	$(MAKE) layout-lanes3-floorplan layout-lanes3-place LAYOUT_THREADS=8
@@ -175,7 +177,9 @@ lanes3-pass:
 	$(MAKE) layout-lanes3-route layout-lanes3-final layout-lanes3-gds LAYOUT_THREADS=8
 	signoff run $(SIGNOFF_LANES3_CONFIG) --only parasitics --out build/signoff/lanes3_parasitics
 	$(MAKE) layout-lanes3-eco LAYOUT_THREADS=8
-	$(MAKE) layout-lanes3-pictures
+	$(MAKE) layout-lanes3-pictures layout-lanes3-picture-labelled
+	signoff run $(SIGNOFF_LANES3_CONFIG) --only parasitics --out build/signoff/views_lanes3
+	$(MAKE) layout-lanes3-views LAYOUT_THREADS=8
 
 # RELEASE 1.0
 # Release 1.0's layout (run r8) from the frozen RTL: placed, routed and repaired
@@ -235,13 +239,34 @@ release-1.0-place-check:
 FAST_CHECKS = LAYOUT_VARIANT=fast NETSIM_WORK=build/netsim_fast IR_FOLDER=build/signoff/smilax_bie_fast/ir \
   IR_MAPS=$(FAST_RUNS) IR_ARGS="--clock-scale 1.05" SPARE_GROUPS_TABLE=$(FAST_RUNS)/spare_groups.csv
 
+# In make signoff the three parts' own runs that read only the layout go
+# beside the whole sign-offs, which run one at a time, and each part's drop
+# maps follow its sign-off. Each part's own runs log into OWN_RUNS.
+OWN_RUNS = build/own_runs
+
 signoff-checks:
+	rm -rf $(OWN_RUNS) && mkdir -p $(OWN_RUNS)
 	status=0; \
+	{ $(MAKE) -k netsim check-targets bench-probes spare-groups > $(OWN_RUNS)/metal.log 2>&1; \
+	  echo $$? > $(OWN_RUNS)/metal.status; } & \
+	{ $(MAKE) -k netsim check-targets spare-groups $(FAST_CHECKS) > $(OWN_RUNS)/fast.log 2>&1; \
+	  echo $$? > $(OWN_RUNS)/fast.status; } & \
+	{ $(MAKE) -k netsim check-targets spare-groups $(LANES3_CHECKS) > $(OWN_RUNS)/lanes3.log 2>&1; \
+	  echo $$? > $(OWN_RUNS)/lanes3.status; } & \
 	signoff run $(SIGNOFF_METAL_CONFIG) $(SIGNOFF_RECORD) || status=1; \
-	$(MAKE) -k netsim check-targets ir-maps bench-probes spare-groups || status=1; \
+	$(MAKE) ir-maps || status=1; \
 	cp runs/ir_VDD.png runs/ir_VDD_SW.png runs/ir_VSS.png $(LAYOUT_VIEWS)/ || status=1; \
-	$(MAKE) signoff-checks-fast || status=1; \
-	$(MAKE) signoff-checks-lanes3 || status=1; \
+	signoff run $(SIGNOFF_FAST_CONFIG) $(SIGNOFF_RECORD) || status=1; \
+	$(MAKE) ir-maps $(FAST_CHECKS) || status=1; \
+	cp $(FAST_RUNS)/ir_VDD.png $(FAST_RUNS)/ir_VDD_SW.png $(FAST_RUNS)/ir_VSS.png $(FAST_VIEWS)/ || status=1; \
+	signoff run $(SIGNOFF_LANES3_CONFIG) $(SIGNOFF_RECORD) || status=1; \
+	$(MAKE) ir-maps $(LANES3_CHECKS) || status=1; \
+	cp runs/lanes3/ir_VDD.png runs/lanes3/ir_VDD_SW.png runs/lanes3/ir_VSS.png build/views_lanes3/ || status=1; \
+	wait; \
+	for part in metal fast lanes3; do \
+	  echo "=== own runs of $$part"; tail -n 60 $(OWN_RUNS)/$$part.log; \
+	  [ "$$(cat $(OWN_RUNS)/$$part.status 2> /dev/null)" = 0 ] || { echo "own runs of $$part FAILED"; status=1; }; \
+	done; \
 	exit $$status
 
 signoff-checks-fast:
@@ -254,12 +279,13 @@ signoff-checks-fast:
 # The three-lane derivative's whole sign-off, its netlist runs, the scan shift
 # of every chain, the target check and the drop maps at 1.25 times peak.
 LANES3_CHECKS = LAYOUT_VARIANT=lanes3 NETSIM_WORK=build/netsim_lanes3 IR_FOLDER=build/signoff/smilax_bie_lanes3/ir \
-  IR_MAPS=runs/lanes3
+  IR_MAPS=runs/lanes3 SPARE_GROUPS_TABLE=runs/lanes3/spare_groups.csv
 
 signoff-checks-lanes3:
 	status=0; \
 	signoff run $(SIGNOFF_LANES3_CONFIG) $(SIGNOFF_RECORD) || status=1; \
-	$(MAKE) -k netsim check-targets ir-maps $(LANES3_CHECKS) || status=1; \
+	$(MAKE) -k netsim check-targets ir-maps spare-groups $(LANES3_CHECKS) || status=1; \
+	cp runs/lanes3/ir_VDD.png runs/lanes3/ir_VDD_SW.png runs/lanes3/ir_VSS.png build/views_lanes3/ || status=1; \
 	exit $$status
 
 # SPARE CELLS
@@ -367,6 +393,21 @@ layout-picture-labelled:
 	  LAYOUT_PICTURE_RESOLUTION=$(LABELLED_RESOLUTION) openroad -no_init -threads 1 -exit flow/picture_labelled.tcl
 	python3 scripts/label_picture.py $(LAYOUT_WORK)/layout_outline.png $(LABELLED_DEF) $(LABELLED_PICTURE) \
 	  --resolution $(LABELLED_RESOLUTION) --title "Smilax-BIE: SRAMs, pipe-B fence, clamp column and pin groups"
+
+# The derivative's labelled picture. Its lane clamp regions are removed before
+# the clock tree, so they are read from the placed DEF beside the final one.
+LANES3_LABELLED_DEF ?= build/layout/results/asap7/smilax_bie/lanes3/6_final.def
+LANES3_LABELLED_PLACED_DEF ?= $(dir $(LANES3_LABELLED_DEF))3_place.def
+LANES3_LABELLED_PICTURE ?= runs/lanes3/layout_labelled.png
+LANES3_LABELLED_RESOLUTION = 0.4
+
+layout-lanes3-picture-labelled:
+	mkdir -p $(dir $(LANES3_LABELLED_PICTURE))
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(LANES3_LABELLED_DEF) LAYOUT_PICTURE=$(LAYOUT_WORK)/layout_lanes3_outline.png \
+	  LAYOUT_PICTURE_RESOLUTION=$(LANES3_LABELLED_RESOLUTION) openroad -no_init -threads 1 -exit flow/picture_labelled.tcl
+	python3 scripts/label_picture.py $(LAYOUT_WORK)/layout_lanes3_outline.png $(LANES3_LABELLED_DEF) $(LANES3_LABELLED_PICTURE) \
+	  --resolution $(LANES3_LABELLED_RESOLUTION) --lanes 3 --sram-names paths --placed-def $(LANES3_LABELLED_PLACED_DEF) \
+	  --title "Smilax-BIE three-lane derivative: SRAMs, pipe-B fence, clamp column and pin groups"
 
 # CONTINUOUS INTEGRATION
 ci:

@@ -22,11 +22,35 @@ set_propagated_clock [all_clocks]
 report_worst_slack -max
 report_worst_slack -min
 
+# ROUTER VIOLATIONS
+# Nets that the detailed route left in a violation are routed again with the
+# repair's own nets.
+set violation_nets [dict create]
+set route_report $::env(REPORTS_DIR)/5_route_drc.rpt
+if {[file exists $route_report]} {
+  set channel [open $route_report]
+  foreach line [split [read $channel] \n] {
+    if {![regexp {^\s*srcs:} $line]} {
+      continue
+    }
+    foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        utl::error FLW 993 "eco: net $name of $route_report is not in the layout"
+      }
+      dict set violation_nets $net 1
+    }
+  }
+  close $channel
+  utl::info FLW 994 "eco: [dict size $violation_nets] nets in the detailed route's violations"
+}
+
 # Hold is brought back to the flow's own margin on the few paths that routing
 # took below it, and setup is repaired only where it misses. Padding the ends
 # that already meet the margin took 856 buffers for 23 ends in a first trial.
 set hold_margin $::env(HOLD_SLACK_MARGIN)
-if {[worst_slack -max] >= 0 && [worst_slack -min] >= $hold_margin} {
+set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0}]
+if {[worst_slack -max] >= $setup_margin && [worst_slack -min] >= $hold_margin && [dict size $violation_nets] == 0} {
   utl::info FLW 970 "eco: no setup violation and no hold slack under $hold_margin ps, the layout stays as it is"
   exit
 }
@@ -62,8 +86,8 @@ keep_clamps
 global_route -start_incremental
 buffer_bare_ports
 repair_design_helper
-if {[worst_slack -max] < 0} {
-  repair_timing -setup -setup_margin 0 -verbose
+if {[worst_slack -max] < $setup_margin} {
+  repair_timing -setup -setup_margin $setup_margin -verbose
 }
 
 # Where setup still misses, the start's cells may take another size or threshold
@@ -117,6 +141,9 @@ foreach inst [$block getInsts] {
       }
     }
   }
+}
+foreach net [dict keys $violation_nets] {
+  dict set changed $net 1
 }
 foreach net [dict keys $changed] {
   if {[$net getWire] ne "NULL"} {

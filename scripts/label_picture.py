@@ -26,7 +26,7 @@ def fail(message):
 
 
 # DEF READING
-def read_def(path, lef_folder):
+def read_outline(path):
     if not Path(path).is_file():
         fail(f"{path} is missing")
     text = Path(path).read_text()
@@ -42,6 +42,11 @@ def read_def(path, lef_folder):
     for name, x0, y0, x1, y1 in re.findall(r"- (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)",
                                           block.group(1) if block else ""):
         regions[name] = [int(value) / scale for value in (x0, y0, x1, y1)]
+    return text, scale, die, regions
+
+
+def read_def(path, lef_folder, sram_count):
+    text, scale, die, regions = read_outline(path)
     for name in ("PIPE_B", "CLAMPS"):
         if name not in regions:
             fail(f"{path} has no region {name}")
@@ -61,8 +66,8 @@ def read_def(path, lef_folder):
             width, height = height, width
         x0, y0 = int(x) / scale, int(y) / scale
         macros.append((name.replace("\\", ""), [x0, y0, x0 + width, y0 + height]))
-    if len(macros) != 10:
-        fail(f"{path} has {len(macros)} SRAMs, not 10")
+    if len(macros) != sram_count:
+        fail(f"{path} has {len(macros)} SRAMs, not {sram_count}")
 
     pins = []
     section = re.search(r"^PINS \d+ ;(.*?)^END PINS", text, re.S | re.M)
@@ -81,6 +86,27 @@ def read_def(path, lef_folder):
     return die, regions, macros, pins
 
 
+# The lane clamp regions steer placement only and are gone from the final DEF,
+# so they are read from the placed DEF of the same floorplan.
+def lane_clamp_regions(path, die, regions):
+    _, _, placed_die, placed_regions = read_outline(path)
+    if placed_die != die or any(placed_regions.get(name) != regions[name] for name in ("PIPE_B", "CLAMPS")):
+        fail(f"{path} is not of the final DEF's floorplan (die or PIPE_B or CLAMPS differ)")
+    lanes = {int(name.split("_")[1]): box for name, box in placed_regions.items()
+             if re.fullmatch(r"CLAMPS_\d+", name)}
+    if not lanes:
+        fail(f"{path} has no lane clamp region CLAMPS_0 and up")
+    return lanes
+
+
+def macro_path(name):
+    match = re.match(r"(u_pipe_[ab])\.(?:g_lane\[(\d+)\]|(u_flow|u_walker|u_bift))\.", name)
+    if not match:
+        fail(f"no place in the hierarchy for SRAM {name}")
+    pipe, lane, unit = match.groups()
+    return pipe, unit or f"g_lane_{lane}"
+
+
 def macro_label(name):
     pipe = "A" if name.startswith("u_pipe_a") else "B"
     lane = re.search(r"g_lane\[(\d+)\]", name)
@@ -90,6 +116,19 @@ def macro_label(name):
         if f".{unit}." in name:
             return f"{label} {pipe}", pipe
     fail(f"no table name for SRAM {name}")
+
+
+# A name goes on one line if it fits, else on two, at the largest size that fits.
+def path_label(name, width, height, vertical):
+    pipe, unit = macro_path(name)
+    for points in (11, 10, 9):
+        for text in (f"{pipe}/{unit}", f"{pipe}/\n{unit}"):
+            text_width, text_height = text_size(text, points)
+            if vertical:
+                text_width, text_height = text_height, text_width
+            if text_width <= width - 4 and text_height <= height - 4:
+                return text, points
+    fail(f"no room for the name of SRAM {name}")
 
 
 # PIN GROUPS
@@ -152,9 +191,13 @@ def main():
     parser.add_argument("--resolution", type=float, required=True, help="um per pixel of the raw picture")
     parser.add_argument("--lef-folder", default=os.path.join(os.environ.get("FLOW_HOME", ""), "platforms/asap7/lef"))
     parser.add_argument("--title", default="")
+    parser.add_argument("--lanes", type=int, default=2, help="copy lanes a pipe")
+    parser.add_argument("--sram-names", choices=("tables", "paths"), default="tables")
+    parser.add_argument("--placed-def", help="placed DEF with the lane clamp regions CLAMPS_0 and up")
     arguments = parser.parse_args()
 
-    die, regions, macros, pins = read_def(arguments.def_file, arguments.lef_folder)
+    die, regions, macros, pins = read_def(arguments.def_file, arguments.lef_folder, 2 * (arguments.lanes + 3))
+    lane_clamps = lane_clamp_regions(arguments.placed_def, die, regions) if arguments.placed_def else {}
     if not Path(arguments.raw_png).is_file():
         fail(f"{arguments.raw_png} is missing")
     width, height = png_size(arguments.raw_png)
@@ -186,7 +229,11 @@ def main():
         top = round(centre_y - text_height / 2)
         labels.append((text, left, top, left + text_width, top + text_height))
         command.extend(["(", "-background", "none", "-fill", colour, "-font", FONT,
-                        "-pointsize", str(points), f"label:{text}"])
+                        "-pointsize", str(points)])
+        if "\n" in text:
+            command.extend(["-gravity", "center", f"label:{text}", "-gravity", "northwest"])
+        else:
+            command.append(f"label:{text}")
         if vertical:
             command.extend(["-rotate", "270"])
         command.extend([")", "-geometry", f"+{left}+{top}", "-composite"])
@@ -200,7 +247,11 @@ def main():
         colour = COLOURS["pipe_a" if pipe == "A" else "pipe_b"]
         draw.append(f"fill {colour}33 stroke {colour} rectangle {left:.0f},{top:.0f} {right:.0f},{bottom:.0f}")
         text_colour = TEXT_COLOURS["pipe_a" if pipe == "A" else "pipe_b"]
-        macro_labels.append((text, (left + right) / 2, (top + bottom) / 2, text_colour, right - left < 60))
+        vertical = right - left < 60
+        points = 11
+        if arguments.sram_names == "paths":
+            text, points = path_label(name, right - left, bottom - top, vertical)
+        macro_labels.append((text, (left + right) / 2, (top + bottom) / 2, text_colour, vertical, points))
 
     # FENCE AND CLAMPS
     left, top, right, bottom = box(regions["PIPE_B"])
@@ -209,10 +260,30 @@ def main():
     draw.append(f"fill {COLOURS['clamps']}55 stroke {COLOURS['clamps']} rectangle {left:.0f},{top:.0f} {right:.0f},{bottom:.0f}")
     clamps_centre = ((left + right) / 2, (top + bottom) / 2)
 
+    # The free clamps' label goes in the longest stretch of the column that no
+    # lane region takes.
+    lane_clamp_labels = []
+    if lane_clamps:
+        free = [top]
+        for lane, coordinates in sorted(lane_clamps.items(), key=lambda item: -item[1][3]):
+            lane_left, lane_top, lane_right, lane_bottom = box(coordinates)
+            draw.append(f"fill {COLOURS['clamps']}c0 stroke {COLOURS['clamps']} "
+                        f"rectangle {lane_left:.0f},{lane_top:.0f} {lane_right:.0f},{lane_bottom:.0f}")
+            lane_clamp_labels.append((f"lane {lane}", (lane_left + lane_right) / 2, (lane_top + lane_bottom) / 2))
+            free.extend([lane_top, lane_bottom])
+        free.append(bottom)
+        stretches = [(low - high, (high + low) / 2) for high, low in zip(free[0::2], free[1::2])]
+        clamps_centre = ((left + right) / 2, max(stretches)[1])
+
     # PIN BARS
     die_left, die_top, die_right, die_bottom = box(die)
     pin_labels = []
-    for edge, start, end, text, colour in pin_groups(die, pins):
+    groups = pin_groups(die, pins)
+    copy_groups = [group for group in groups if group[3].startswith("copy")]
+    if len(copy_groups) != 2 * arguments.lanes or any("lane" not in group[3] for group in copy_groups):
+        fail(f"{arguments.def_file} has copy pin groups {[group[3] for group in copy_groups]}, "
+             f"not one for each of {arguments.lanes} lanes of both pipes")
+    for edge, start, end, text, colour in groups:
         if edge in ("west", "east"):
             x0 = die_left - PIN_BAR if edge == "west" else die_right
             _, y_top = pixel(0, end)
@@ -229,12 +300,16 @@ def main():
     for item in draw:
         command.extend(["-draw", item])
 
-    for text, centre_x, centre_y, colour, vertical in macro_labels:
-        label(text, centre_x, centre_y, colour, vertical=vertical)
+    for text, centre_x, centre_y, colour, vertical, points in macro_labels:
+        label(text, centre_x, centre_y, colour, points=points, vertical=vertical)
     label("clamps", *clamps_centre, TEXT_COLOURS["clamps"], vertical=True)
+    for text, centre_x, centre_y in lane_clamp_labels:
+        label(text, centre_x, centre_y, "white", points=9, vertical=True)
 
     # PIPE LABELS
     # Each goes in the gap between its pipe's flow table and its bitmap banks.
+    # With three lanes, lane 2's bank fills that gap, and the label goes
+    # between the banks of lanes 0 and 1 and the pipe's east edge.
     fence = regions["PIPE_B"]
     _, middle = pixel(0, (fence[1] + fence[3]) / 3)
     for pipe, lines, colour in (("a", ("pipe A", "(VDD)"), TEXT_COLOURS["pipe_a"]),
@@ -245,8 +320,15 @@ def main():
             fail(f"pipe {pipe.upper()} has no flow table or no bitmap bank")
         gap_left, _ = pixel(flow[0][2], 0)
         gap_right, _ = pixel(min(banks), 0)
-        label(lines[0], (gap_left + gap_right) / 2, middle - 8, colour, points=12)
-        label(lines[1], (gap_left + gap_right) / 2, middle + 8, colour, points=12)
+        centre_x, centre_y = (gap_left + gap_right) / 2, middle
+        if arguments.lanes > 2:
+            lane_banks = {macro_path(name)[1]: coordinates for name, coordinates in macros
+                          if name.startswith(f"u_pipe_{pipe}.g_lane")}
+            east = fence[2] if pipe == "b" else die[2]
+            centre_x = (pixel(lane_banks["g_lane_0"][0], 0)[0] + pixel(east, 0)[0]) / 2
+            centre_y = (pixel(0, lane_banks["g_lane_0"][3])[1] + pixel(0, lane_banks["g_lane_1"][1])[1]) / 2
+        label(lines[0], centre_x, centre_y - 8, colour, points=12)
+        label(lines[1], centre_x, centre_y + 8, colour, points=12)
 
     # PIN LABELS
     for edge, text, position, colour in pin_labels:

@@ -88,3 +88,20 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_*_in", "scan_*_out", "scan_en", "test_mode"]
 stage = "layout"
 reason = "the scan chains are stitched in the layout, and the RTL ties the scan outputs low"
+
+# HAND-OFF VIEWS
+[[rebuilt]]
+committed = "views/lanes3/smilax_bie.lef"
+built = "build/views_lanes3/smilax_bie.lef"
+
+[[rebuilt]]
+committed = "views/lanes3/smilax_bie_ss.lib"
+built = "build/views_lanes3/smilax_bie_ss.lib"
+
+[[rebuilt]]
+committed = "views/lanes3/smilax_bie_tt.lib"
+built = "build/views_lanes3/smilax_bie_tt.lib"
+
+[[rebuilt]]
+committed = "views/lanes3/smilax_bie_ff.lib"
+built = "build/views_lanes3/smilax_bie_ff.lib"

@@ -4,6 +4,8 @@ These are the views that a top level needs to place, route and time Smilax-BIE a
 
 The fast part of release 1.3 (1.25 GHz, layout r11) has its own views in `views/fast/`, which `make release-1.3` builds into `build/views_fast` and `signoff/smilax_bie_fast.toml` compares. They have the same files and the same pins as these; its abstract differs from this folder's only in the shapes of the threshold implant layers (LVT, RVT and SLVT), which follow r11's own cells; its pins, supply pins and the obstructions of M1 to M7 are the same line for line. A top level of the fast bin reads `views/fast/` and the fast part's constraints, a top level of the standard bin reads this folder.
 
+The three-lane derivative of release 1.4 is a block of its own, with wider copy and scan ports, its own pins and a 307.638 x 237.060 um outline, so none of the views above serves it. Its abstract and timing views are in `views/lanes3/`, made from its final layout and sign-off's extraction of it. `make layout-lanes3-views` builds them, with the other views of the table below, into `build/views_lanes3`, `make layout-lanes3-views-commit` copies them here, and `signoff/smilax_bie_lanes3.toml` compares them with each rebuild. Its abstract has twelve M7 bands where this one has ten, since the bands keep their pitch across the wider outline.
+
 ## Views
 
 | View | File | Committed |
