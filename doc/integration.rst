@@ -498,3 +498,252 @@ current 1.05 times for the SRAMs' power at the faster clock. The fast part
 carries its own 48 spare groups, placed by its flow, for metal fixes of its
 own.
 
+
+Three-lane derivative
+---------------------
+
+The three-lane derivative is a block of its own for line cards of large BIER
+domains, with the same name ``smilax_bie`` and release 1.2's function, clocks,
+modes, power domains and port budgets. Each pipe has three copy lanes, so the
+block emits up to six copies a cycle, and six SRAMs. Its outline is 307.638 x
+237.060 um (Smilax-BIE plan, section RTL freeze of the derivative), with pipe B
+in the west half on VDD_SW and the clamp column east of the fence as in release
+1.2. The chip integrates it as it integrates release 1.2, and what this section
+does not name is as described above. Its ports and registers are given in
+Smilax-BIE interface, section Three-lane derivative.
+
+The derivative's figures come from layout r20, its first full pass, which was
+signed off in every mode on the trial outline of 299.592 x 230.850 um. The
+final layout on the outline above replaces r20. Every figure marked "(layout
+r20)" is to be replaced by the final layout's.
+
+.. image:: ../runs/lanes3/layout_labelled.png
+   :width: 800
+
+The picture is of layout r20. The clamps of each pipe-B copy lane stand in a
+region of the clamp column level with that lane's pins (lane 0 to 2), so that
+the lane's bus crosses pipe A straight. The other clamps and pipe B's clock
+gate fill the rest of the column.
+
+Ports of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - release 1.2
+     - derivative
+     - function
+   * - ``copy_p_valid``, ``copy_p_ready``
+     - out, in
+     - ``[1:0]``
+     - ``[2:0]``
+     - copy handshake of lanes 0 to 2
+   * - ``copy_p_data``
+     - out
+     - ``[767:0]``
+     - ``[1151:0]``
+     - lane k in bits 384k+383 to 384k
+   * - ``scan_ao_in``, ``scan_ao_out``
+     - in, out
+     - ``[11:0]``
+     - ``[17:0]``
+     - 18 always-on chains on ``clk``, pipe A included
+   * - ``scan_b_in``, ``scan_b_out``
+     - in, out
+     - ``[10:0]``
+     - ``[16:0]``
+     - 17 pipe-B chains on ``clk``, ``scan_b_out`` clamped
+
+The other ports are release 1.2's. The AHB domain keeps its one chain on
+``scan_h_in`` and ``scan_h_out``.
+
+Pins of the derivative
+~~~~~~~~~~~~~~~~~~~~~~
+
+The pins follow release 1.2's pattern: M4 and M6 in turn at 0.096 um on the
+west and east edges, M5 at 0.480 um on the south edge, every pin 0.4 um deep,
+none on the north edge. The east edge carries 2,316 copy pins in six groups of
+386, one per lane, each 37.06 um high. The groups are stacked from the top,
+0.8 um apart, each within the height of its lane's bitmap bank, and take 222.3
+um of the edge. From the top they run A1, B1, A2, B2, A0, B0. Inside a group the
+order is release 1.2's, ``copy_p_ready[k]`` and ``copy_p_valid[k]`` lowest and
+then the lane's data bits, handle bits first.
+
+.. list-table:: Pin groups of the derivative, in order along each edge
+   :header-rows: 1
+
+   * - edge
+     - group
+     - pins
+     - layers
+   * - west, from the bottom
+     - ``desc_b_*``, then ``desc_a_*`` above the fence
+     - 76 each
+     - M4, M6
+   * - east, from the bottom
+     - ``copy_b_*`` lane 0, ``copy_a_*`` lane 0, ``copy_b_*`` lane 2,
+       ``copy_a_*`` lane 2, ``copy_b_*`` lane 1, ``copy_a_*`` lane 1
+     - 386 each
+     - M4, M6
+   * - south, from the west
+     - ``scan_b_in``, ``scan_b_out``
+     - 34
+     - M5
+   * - south
+     - ``test_b_open``, ``mbist_mode``, ``test_mode``, ``scan_en``, ``clk``, ``rst_n``
+     - 6
+     - M5
+   * - south
+     - ``scan_ao_in``, ``scan_ao_out``
+     - 36
+     - M5
+   * - south
+     - AHB-Lite, with ``hclk``, ``hresetn`` and ``scan_h_*``
+     - 103
+     - M5
+
+The coordinates move with the outline, so they are taken from the derivative's
+own abstract::
+
+   make pin-map PIN_MAP_LEF=views/lanes3/smilax_bie.lef
+
+which prints the map by bus, the groups with their spans and the bump centres.
+
+Software and the bus
+~~~~~~~~~~~~~~~~~~~~
+
+- ``ID`` reads 0x5B1E0103, from which software tells the derivative.
+- Bitmap bank 2 is at pipe offsets 0xA000 to 0xBFFF, below banks 0 and 1 at
+  0xC000 and 0xE000. ``haddr`` stays 18 bits, so the chip's AHB decode is
+  release 1.2's.
+- ``hrdata`` is 0 in the data phase of every table write (pipe offsets 0x4000
+  and up), whatever the response, so no table data is seen on the bus during
+  a write.
+- A table write cut by a core reset can answer ERROR although pipe A's SRAM
+  holds the new entry (review row R38). The write is performed once, before
+  the reset, and never replayed. Software that sees ERROR on a table write
+  around an assertion of ``rst_n`` writes the entry again (Smilax-BIE
+  interface, section Resets). Every release behaves so, and the derivative
+  keeps release 1.2's bridge.
+- ``BIST_STATUS`` marks failing SRAMs in bits 13:8 (A) and 21:16 (B): 0 flow,
+  1 set list, 2 BIFT, 3 to 5 the bitmap banks of lanes 0 to 2. The memory test
+  covers the six SRAMs of each named pipe and still takes about 20,500 core
+  cycles. Software that loads the tables after power-up, after the memory
+  test or after pipe B's power-on loads bank 2 as well.
+
+Rate
+~~~~
+
+A pipe takes a descriptor at most every second cycle and emits up to three
+copies a cycle, so the buffer manager must be able to take a copy on each of
+the six lanes in every cycle to keep line rate. With ``copy_p_ready`` held
+high, a stream of packets whose lists have n sets, up to eight, in W =
+ceil(n/4) words with at most L on one lane, runs at one packet every
+
+   max(2, W, L)
+
+cycles. Lists of up to six sets with at most two per lane therefore run at
+line rate. The interface's table gives the cost of other lists, and of a
+set-list access at full load (Smilax-BIE interface, section Three-lane
+derivative). The first copy of a descriptor in an idle pipe still leaves in
+cycle 8.
+
+Port budgets and clocks
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative is timed with release 1.2's constraint files for the four modes,
+whose port delays are set by port name. Its budgets, clocks, drivers and
+loads are therefore those of section Port budgets. ``copy_p_valid``,
+``copy_p_ready``, ``copy_p_data``, ``scan_ao_*`` and ``scan_b_*`` differ from
+release 1.2's only in width and keep their budgets (420 ps on the copy ports,
+420 ps and 3 ns in ``shift`` on the scan ports) and loads.
+
+The clock tree is the derivative's own, so the top must deliver the clocks
+early by the derivative's insertion delay, not release 1.2's:
+
+.. list-table:: Mean clock arrival at the derivative's registers (layout r20, sign-off)
+   :header-rows: 1
+
+   * - clock
+     - SS
+     - TT
+     - FF
+   * - ``clk``
+     - 460.6 ps
+     - 332.9 ps
+     - 259.1 ps
+   * - ``hclk``
+     - 113.0 ps
+     - 76.9 ps
+     - 57.0 ps
+
+The port registers lie within 16.2 ps of the mean at FF, and the clock slew is
+26.6 ps at TT (layout r20). The derivative's views carry their own reference
+register and clock-tree arcs.
+
+The M7 bands follow release 1.2's pattern from x = 12.48 um, and the wider
+outline holds twelve of them. Bands 1 to 10 are those of the table in Routing
+over the block, band 11 is at 262.08 to 270.40 um and band 12 at 287.04 to
+295.36 um. They take 33.3% of the M7 tracks (layout r20).
+
+Supplies and bumps of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Supplies, bump pads and the bump rule are release 1.2's (section Supplies
+and bumps). The grid is set from the fence's north and east edges, so the
+centres differ from release 1.2's and are printed by ``make pin-map`` as
+above. The block has 49 bumps, 12 VDD_SW, 12 VDD and 25 VSS (layout r20). The
+VSS bumps on the fence's north edge stand on ground straps carried up under
+their whole pad, since pipe B's straps stop below the north channel.
+
+The drop budget is release 1.2's. Sign-off's drop analysis on the bench's
+workload (both pipes at line rate with six sets a packet, every lane emitting)
+and our drop maps at 1.25 times peak give:
+
+.. list-table:: Static drop of the derivative (layout r20)
+   :header-rows: 1
+
+   * - net
+     - at the workload
+     - at 1.25 times peak
+   * - VDD
+     - 1.26%
+     - 1.57%
+   * - VDD_SW
+     - 1.14%
+     - 1.42%
+   * - VSS
+     - 1.50%
+     - 1.87%
+
+The block draws 177.2 mW at TT on that workload, 133.0 mW of it in the twelve
+SRAMs (layout r20). The drop maps are ``runs/lanes3/ir_VDD.png``,
+``ir_VDD_SW.png`` and ``ir_VSS.png``. The power sequence and the test modes
+are those of release 1.2.
+
+Scan of the derivative
+~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative has 18 always-on chains on ``scan_ao_*`` (``clk``, pipe A
+included) and 17 pipe-B chains on ``scan_b_*`` (``clk``), of 484 and 485 flops,
+and one AHB chain on ``scan_h_*`` (``hclk``) of 113 (layout r20). Scan flops
+invert as before, and the chain list of the views gives each chain's ports,
+length and inversions.
+
+Views of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~
+
+None of release 1.2's views serves the derivative. Its abstract and timing
+views are committed in ``views/lanes3/`` (``smilax_bie.lef``,
+``smilax_bie_ss.lib``, ``smilax_bie_tt.lib``, ``smilax_bie_ff.lib``). After
+``signoff run signoff/smilax_bie_lanes3.toml --only parasitics --out
+build/signoff/views_lanes3``, ``make layout-lanes3-views`` writes every view
+of the derivative's routed layout into ``build/views_lanes3``, with the same
+file names as ``build/views``: the netlist with the scan chains, the SPEF of
+each corner, the SDC of each mode, the GDS, the UPF and the scan chain lists.
+Sign-off of the derivative proves the committed abstract and timing views
+equal to the ones each build makes. The rule for timing a mode with pipe B off
+on the ``func`` views holds as for release 1.2.

@@ -1059,3 +1059,38 @@ and SRAMs fill 54.9% of the core, because the new walker and the repairs
 added about 2,000 um2 to the trial's estimate. The pins fit: the six copy
 groups need 228.3 um of height and the outline gives 237.1. Closure and the
 release follow on this outline.
+
+Closure of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative is laid out on the freeze's outline, 307.638 x 237.060 um with
+a core of 305.478 x 234.900 um. Every coordinate of the floorplan is derived
+from ``DIE_AREA`` and ``CORE_AREA`` in ``flow/lanes3/plan.tcl``, so only the
+two lines of ``flow/lanes3/config.mk`` change. The fence, the bank columns, the
+lane strips, the clamp column with each lane's region level with its pins, the
+M7 bands and the bumps are found again from the new outline. Both sides are
+already on the site and row grid (0.054 x 0.27 um), and the six copy groups
+(222.3 um) fit the taller east edge, so no other outline in the band was
+needed.
+
+Spare cells are placed by release 1.3's flow (``flow/spares.tcl``) after
+global placement, spread over each domain's logic in proportion to its cells
+on an 8 x 8 grid. We ask for 72 groups. That keeps release 1.0's share of 1%
+of the placed cells (about 75,000 against 48,000), and it is also three groups
+for every two of release 1.3, one set per lane in each region of logic. The
+flow rounds each grid bin's share down and carries the remainder, so 71
+groups are placed, 39 always-on and 32 in pipe B, 710 cells. Fillers, taps
+and decaps are placed as in the releases.
+
+The repair on sign-off's parasitics (``flow/eco.tcl``) does two more things
+for the derivative. It routes again the nets that the detailed route left in
+a violation, which was one corner-spacing fault between two M4 copy pins on
+the east edge in run r21, and it repairs setup up to 35 ps
+(``ECO_SETUP_MARGIN`` in ``flow/lanes3/config.mk``) rather than only where
+it misses. With a margin of 0 the worst path was the descriptor input of
+pipe A at +5.2 ps, through four hold buffers that the tree stage had put in
+front of the register for the handle bits. By our own timer those bits kept
+73 ps of hold at FF. Setup came back to +19.5 ps with a margin of 20 ps and
+to +26.8 ps with 35 ps, at 69 resized cells and no new buffers. The releases
+keep a margin of 0, and their layouts do not move. The run record
+``runs/layout_r21.rst`` gives the figures.
