@@ -13,8 +13,9 @@ pass-bit change of release 1.2. R29 was found in the review of release 1.2, and
 R30 lists the risks of release 1.3's 1.25 GHz speed grade. R31 and R32 were
 found in the review of release 1.3, R33 to R36 in the review of the three-lane
 derivative's plan, and R37 lists the derivative's own risks. R38 and R39 were
-found by the derivative's bench. Bench runs are named
-by their ``+test`` argument.
+found by the derivative's bench, R40 by its equivalence proof and R41 by its
+layout on the frozen outline (run r21). Bench runs are named by their
+``+test`` argument.
 
 .. list-table::
    :header-rows: 1
@@ -446,3 +447,26 @@ by their ``+test`` argument.
      - bench run ``workload`` (6,000 copies per 1,000 cycles) and the walker's
        unit bench, which replays the bench's mix and checks every lane
        against the window rule in every cycle
+   * - R40
+     - The equivalence proof of the derivative's synthesized netlist gave no
+       answer within 46 minutes, where every release proves in minutes. The
+       walker's packet queue has five places behind 3-bit pointers, so the
+       RTL reads x at pointers 5 to 7 and the netlist some value, and the
+       proof had to show that no run from reset reaches them.
+     - minor
+     - The proof takes an x of the reference as any value, as synthesis
+       does. Its soundness rests on the walker wrapping both pointers from 4
+       to 0, so that no run from reset reaches 5 to 7. A queue of eight places
+       would take the x out of the reference, but it changes frozen RTL and
+       was not made.
+     - CI step ``make equivalence-lanes3`` (proved in about 10 s); the same
+       job finds a swapped gate input on the walker's SRAM address
+   * - R41
+     - On the frozen outline the copy pins move to other tracks, and the
+       detailed route left one corner-spacing fault on M4 between the wire of
+       ``copy_a_data[299]`` and the pin of ``copy_a_data[300]`` (run r21).
+     - serious
+     - The repair on sign-off's parasitics routes again every net in the
+       detailed route's violations, with its own nets.
+     - run r21 (``7_eco_drc.rpt`` empty) and sign-off's ``routing`` and
+       ``drc`` checks on r21

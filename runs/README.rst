@@ -267,6 +267,17 @@ out) and the SRAMs, with its share of the core.
      - 0
      - 37,315 (54.9%)
      - ``layout_r20.rst``
+   * - r21
+     - 62,728
+     - 307.6 x 237.1
+     - the derivative on its frozen outline, to GDS, repaired on sign-off's parasitics
+     - +26.8
+     - 0
+     - +10.0
+     - 256
+     - 0
+     - 37,359 (52.1%)
+     - ``layout_r21.rst``
 
 ``layout_outline.rst`` derives the outline and describes the floorplan.
 Run r9 is no new layout but the functional ECO of release 1.1 on r8's routed
@@ -295,3 +306,9 @@ walker, and r15 to r19 use the derivative's own netlist. Timing of a placed run
 is at SS with ideal clocks, like r1 to r5; r18's is sign-off's extraction of
 the routed layout read by the flow's repair, and its DRC count is the
 router's, with sign-off's DRC in its record. ``lanes3/`` holds their pictures.
+Run r21 is the derivative of release 1.4 on its frozen outline: its WNS and
+hold are sign-off's ``slack`` check on the final layout, its DRC count the
+router's after the repair, and its area that of the target check.
+``lanes3/layout_labelled.png`` shows its SRAMs, fence, clamp column and
+regions and pin groups, ``lanes3/spare_groups.csv`` its spare groups, and
+``lanes3/ir_*.png`` its drop maps.

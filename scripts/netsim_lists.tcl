@@ -180,18 +180,21 @@ if {$state_bits == 0} {
   stop "no sequencer state flop in $::env(NETSIM_CHAINS)"
 }
 
+# The benches of releases 1.0 to 1.3 load the state bits from one chain,
+# STATE_CHAIN, which is -1 where they stand on several. The derivative's loads
+# each bit on its own chain, STATE_CHAINS.
 set positions {}
 set state_nets {}
-set chain ""
+set state_chains {}
 for {set bit 0} {$bit < $state_bits} {incr bit} {
   if {![dict exists $state_flops $bit]} {
     stop "sequencer state bit $bit is in no chain"
   }
   lassign [dict get $state_flops $bit] bit_chain position inst_name
-  if {![regexp {^scan_ao\[(\d+)\]$} $bit_chain -> index] || ($chain ne "" && $index != $chain)} {
+  if {![regexp {^scan_ao\[(\d+)\]$} $bit_chain -> index]} {
     stop "sequencer state bit $bit is on chain $bit_chain"
   }
-  set chain $index
+  lappend state_chains $index
   lappend positions $position
   set inst [$block findInst $inst_name]
   if {$inst eq "NULL" || [$inst findITerm QN] eq "NULL"} {
@@ -203,7 +206,9 @@ for {set bit 0} {$bit < $state_bits} {incr bit} {
 set file [open $work/design.svh w]
 puts $file "localparam int AO_LENGTH = $ao_length;"
 puts $file "localparam int STATE_BITS = $state_bits;"
+set chain [expr {[llength [lsort -unique $state_chains]] == 1 ? [lindex $state_chains 0] : -1}]
 puts $file "localparam int STATE_CHAIN = $chain;"
+puts $file "localparam int STATE_CHAINS \[STATE_BITS\] = '{[join $state_chains {, }]};"
 puts $file "localparam int STATE_POSITION \[STATE_BITS\] = '{[join $positions {, }]};"
 puts $file "wire \[STATE_BITS-1:0\] state_flops = {[join $state_nets {, }]};"
 foreach kind {data scan} {
