@@ -512,15 +512,14 @@ in the west half on VDD_SW and the clamp column east of the fence as in release
 does not name is as described above. Its ports and registers are given in
 Smilax-BIE interface, section Three-lane derivative.
 
-The derivative's figures come from layout r20, its first full pass, which was
-signed off in every mode on the trial outline of 299.592 x 230.850 um. The
-final layout on the outline above replaces r20. Every figure marked "(layout
-r20)" is to be replaced by the final layout's.
+The derivative's figures come from layout r21, release 1.4, on the outline
+above (Smilax-BIE plan, section Closure of the derivative), and its whole
+sign-off in the working build at commit bae0948, unless another run is named.
 
 .. image:: ../runs/lanes3/layout_labelled.png
    :width: 800
 
-The picture is of layout r20. The clamps of each pipe-B copy lane stand in a
+The picture is of layout r21. The clamps of each pipe-B copy lane stand in a
 region of the clamp column level with that lane's pins (lane 0 to 2), so that
 the lane's bus crosses pipe A straight. The other clamps and pipe B's clock
 gate fill the rest of the column.
@@ -664,7 +663,7 @@ release 1.2's only in width and keep their budgets (420 ps on the copy ports,
 The clock tree is the derivative's own, so the top must deliver the clocks
 early by the derivative's insertion delay, not release 1.2's:
 
-.. list-table:: Mean clock arrival at the derivative's registers (layout r20, sign-off)
+.. list-table:: Mean clock arrival at the derivative's registers (layout r21, sign-off)
    :header-rows: 1
 
    * - clock
@@ -672,22 +671,22 @@ early by the derivative's insertion delay, not release 1.2's:
      - TT
      - FF
    * - ``clk``
-     - 460.6 ps
-     - 332.9 ps
-     - 259.1 ps
+     - 415.9 ps
+     - 303.1 ps
+     - 237.9 ps
    * - ``hclk``
-     - 113.0 ps
-     - 76.9 ps
-     - 57.0 ps
+     - 112.1 ps
+     - 76.6 ps
+     - 57.1 ps
 
-The port registers lie within 16.2 ps of the mean at FF, and the clock slew is
-26.6 ps at TT (layout r20). The derivative's views carry their own reference
+The port registers lie within 19.9 ps of the mean at FF, and the clock slew is
+26.7 ps at TT (layout r21). The derivative's views carry their own reference
 register and clock-tree arcs.
 
 The M7 bands follow release 1.2's pattern from x = 12.48 um, and the wider
 outline holds twelve of them. Bands 1 to 10 are those of the table in Routing
 over the block, band 11 is at 262.08 to 270.40 um and band 12 at 287.04 to
-295.36 um. They take 33.3% of the M7 tracks (layout r20).
+295.36 um. They take 32.5% of the M7 tracks (layout r21, 1,560 of 4,807).
 
 Supplies and bumps of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -695,7 +694,7 @@ Supplies and bumps of the derivative
 Supplies, bump pads and the bump rule are release 1.2's (section Supplies
 and bumps). The grid is set from the fence's north and east edges, so the
 centres differ from release 1.2's and are printed by ``make pin-map`` as
-above. The block has 49 bumps, 12 VDD_SW, 12 VDD and 25 VSS (layout r20). The
+above. The block has 49 bumps, 12 VDD_SW, 12 VDD and 25 VSS (layout r21). The
 VSS bumps on the fence's north edge stand on ground straps carried up under
 their whole pad, since pipe B's straps stop below the north channel.
 
@@ -703,24 +702,24 @@ The drop budget is release 1.2's. Sign-off's drop analysis on the bench's
 workload (both pipes at line rate with six sets a packet, every lane emitting)
 and our drop maps at 1.25 times peak give:
 
-.. list-table:: Static drop of the derivative (layout r20)
+.. list-table:: Static drop of the derivative (layout r21)
    :header-rows: 1
 
    * - net
      - at the workload
      - at 1.25 times peak
    * - VDD
-     - 1.26%
-     - 1.57%
+     - 1.35%
+     - 1.68%
    * - VDD_SW
-     - 1.14%
-     - 1.42%
+     - 1.23%
+     - 1.53%
    * - VSS
-     - 1.50%
-     - 1.87%
+     - 1.41%
+     - 1.77%
 
-The block draws 177.2 mW at TT on that workload, 133.0 mW of it in the twelve
-SRAMs (layout r20). The drop maps are ``runs/lanes3/ir_VDD.png``,
+The block draws 176.9 mW at TT on that workload, 133.0 mW of it in the twelve
+SRAMs (layout r21; the SRAMs' power is the specification's, an estimate). The drop maps are ``runs/lanes3/ir_VDD.png``,
 ``ir_VDD_SW.png`` and ``ir_VSS.png``. The power sequence and the test modes
 are those of release 1.2.
 
@@ -729,7 +728,7 @@ Scan of the derivative
 
 The derivative has 18 always-on chains on ``scan_ao_*`` (``clk``, pipe A
 included) and 17 pipe-B chains on ``scan_b_*`` (``clk``), of 484 and 485 flops,
-and one AHB chain on ``scan_h_*`` (``hclk``) of 113 (layout r20). Scan flops
+and one AHB chain on ``scan_h_*`` (``hclk``) of 113 (layout r21). Scan flops
 invert as before, and the chain list of the views gives each chain's ports,
 length and inversions.
 

@@ -94,3 +94,82 @@ but with a margin it resizes the gates ahead of them. Hold stayed at +24.2,
 margin. A margin of 35 ps is kept; the repair reached 21.7 ps in its own
 timing, so a larger margin would buy little. Each repair routed clean (0
 violations in ``7_eco_drc.rpt``).
+
+Sign-off
+--------
+
+The whole sign-off ran on r21 in every mode in the working build at commit
+bae0948 (``signoff run signoff/smilax_bie_lanes3.toml``, without
+``--record``). Every check passed but ``record``, which compares with the rows
+in ``runs/signoff.csv``, still r20's::
+
+   PASS  rebuilt      4 of 4 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  bench        16 of 16 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  slack        96 of 96 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  ir           3 of 3 items passed
+   PASS  clocks       32 of 32 items passed
+   PASS  goals        4 of 4 items passed
+   FAIL  record       15 of 18 items passed
+           fail core_area_um2: 71757, recorded as 68020 (within 1.36e+03)
+           fail die_area_um2: 72929, recorded as 69161 (within 1.38e+03)
+           fail wire_length_um: 1.1577e+06, recorded as 1.1151e+06 (within 2.23e+04)
+   SIGNOFF FAIL smilax_bie_lanes3 (not signed off): 29 passed; failed: record
+
+   pass die_area_um2/min 72929 (at least 71450)
+   pass drop/VDD 1.3467 % (at most 2.4), 9.43 mV at clkbuf_leaf_354_clk (302.292, 220.59)
+   pass drop/VSS 1.4134 % (at most 2.4), 9.89 mV at rebuffer13007 (282.636, 225.18)
+   pass all 100 % (at least 85), 30 of 30 caught (2 others proved equivalent)
+   pass control 100 % (at least 70), 20 of 20 caught (0 others proved equivalent)
+
+The release build renews those rows with ``--record`` (``release_1.4.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - r20
+     - r21
+   * - setup slack, every mode, SS
+     - +34.6 ps
+     - +26.8 ps
+   * - hold slack at SS, TT, FF
+     - +26.8, +15.5, +10.1 ps
+     - +24.2, +15.4, +10.0 ps
+   * - port skew, clock slew
+     - 16.2 ps at FF, 26.6 ps at TT
+     - 19.9 ps at FF, 26.7 ps at TT
+   * - drop at the workload, VDD, VDD_SW, VSS
+     - 1.26%, 1.14%, 1.50%
+     - 1.35%, 1.23%, 1.41%
+   * - power at TT
+     - 177.2 mW
+     - 176.9 mW, of it 133.0 mW in the SRAMs
+   * - die, core
+     - 69,161 um2, 68,020 um2
+     - 72,929 um2, 71,757 um2
+   * - wire
+     - 1,115,060 um
+     - 1,157,701 um
+
+Own checks
+----------
+
+- Target check (``make check-targets LAYOUT_VARIANT=lanes3``): passed, with
+  utilization 52.1%, SLVT 11.5% of 75,871 cells, outline 1.298:1, bumps (12
+  VDD, 12 VDD_SW, 25 VSS), 12 M7 bands with 32.5% of the tracks and no wire of
+  ours in them, 1,219 clamps, the pipe-B region and the added cells.
+- Spare groups (``make spare-groups``): 71 groups, 39 always-on and 32 in pipe
+  B, 710 cells, every group complete, none used (``lanes3/spare_groups.csv``).
+- Drop maps at 1.25 times the workload's peak with twelve SRAMs (``make
+  ir-maps``): 1.68% on VDD, 1.53% on VDD_SW and 1.77% on VSS, against 3%.
+- Netlist runs (``make netsim``): the lists step first stopped on r21, because
+  the stitch had put the sequencer's state bit 1 on chain ``scan_ao[0]`` and
+  bits 0 and 2 on ``scan_ao[15]``, and the bench loaded them from one chain.
+  The lists now give each bit's chain, and the derivative's shift run loads
+  each bit from its own chain's stream: 8 of 8 codes loaded, 525 shifts, no
+  unknown edge. The functional, power-on and reset runs passed; the memory
+  test and the scan shift of the chains are recorded with the release build.

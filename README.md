@@ -7,100 +7,104 @@ packet's flow, walks its list of nonzero sets and emits one copy per set: the
 lanes, and each lane emits up to one copy per cycle of the 1.19 GHz core clock.
 Pipe B sits on a switched supply, so that line cards without the second port
 can remove it. The block is one flat level, `smilax_bie`, in ASAP7, with ten
-SRAMs and about 38,900 cells at synthesis.
+SRAMs and about 38,900 cells at synthesis. Release 1.4 adds a three-lane
+derivative, a block of its own with twelve SRAMs and 62,728 cells.
 
 ![Layout r10: SRAMs, pipe-B fence on VDD_SW, clamp column and pin groups](runs/layout_labelled.png)
 
-## Three-lane derivative
+## Release 1.4: the three-lane derivative
 
-The three-lane derivative is a block of its own for line cards of large BIER
-domains: release 1.2's function with three lanes a pipe (`LANES` = 3), twelve
-SRAMs, line rate for six nonzero sets per packet, at 1.19 GHz. Releases 1.0 to
-1.3 and their targets are unchanged by it. Its limits are
-`signoff/smilax_bie_lanes3.limits.toml` (copied from the lock; no die-area goal
-yet) and its configuration `signoff/smilax_bie_lanes3.toml`. Its RTL, model and
-benches are one patch, `lanes3/lanes3.patch`, applied after release 1.2's two
-to a copy in `build/lanes3_source` (`make lanes3-source`); the plan says why
-(Smilax-BIE plan, section Three-lane derivative).
+Release 1.4 is the three-lane derivative, a block of its own for line cards of
+large BIER domains: release 1.2's function with three lanes a pipe (`LANES` =
+3), twelve SRAMs, line rate for six nonzero sets per packet, at 1.19 GHz, in an
+outline of 307.638 x 237.060 um. Releases 1.0 to 1.3 and their targets are
+unchanged by it. Its limits are `signoff/smilax_bie_lanes3.limits.toml`
+(copied from the lock, with the die-area goal of the RTL freeze) and its
+configuration `signoff/smilax_bie_lanes3.toml`. Its RTL, model and benches are
+one patch, `lanes3/lanes3.patch`, applied after release 1.2's two to a copy in
+`build/lanes3_source` (`make lanes3-source`); the plan says why (Smilax-BIE
+plan, section Three-lane derivative). The RTL is frozen at commit 985337e;
+the patch has changed since only in the netlist bench.
 
-![Layout r20 of the derivative, first full pass](runs/lanes3/layout_final.png)
+![Layout r21 of the derivative: SRAMs, pipe-B fence on VDD_SW, clamp column and regions, pin groups](runs/lanes3/layout_labelled.png)
 
-Its first full pass, layout r20 (`make lanes3-pass`, `runs/layout_r20.rst`),
-passed the whole sign-off in every mode, SIGNOFF PASS with 28 checks
-(`signoff run signoff/smilax_bie_lanes3.toml --record`, working build of the
-RTL frozen at 985337e; rows `smilax_bie_lanes3` in `runs/signoff.csv`). It is
-not a release: the die-area goal of the RTL freeze is not yet in the limits,
-and r20 stands on the trial outline, on which cells and SRAMs fill 54.9% of
-the core.
+Its layout is run r21 (`make lanes3-pass`, `runs/layout_r21.rst`): r20's
+floorplan found again on the freeze's outline, 71 spare groups placed by the
+flow, and the repair on sign-off's parasitics, which now also routes again the
+nets of the detailed route's last violations and repairs setup up to 35 ps
+(Smilax-BIE plan, section Closure of the derivative). The hand-off views are in
+`views/lanes3/`, the integration notes in Smilax-BIE integration, section
+Three-lane derivative.
 
-RTL freeze: the derivative's RTL is frozen at commit 985337e (Smilax-BIE
-plan, section RTL freeze of the derivative). Its cells and SRAMs measure
-37,314.7 um2 on r20 (11,676.0 um2 of 75,192 standard cells, taps, fillers and
-decaps left out, and 25,638.7 um2 of SRAMs), and 52% gives a core of 305.478 x
-234.900 um and, with the 1.08 um ring, a die of 307.638 x 237.060 um, 72,929
-um2 at 1.30:1, the derivative's die-area goal. Later RTL changes need a reason
-from a report, a review or a failing test. The bench has changed since, and
-the RTL has not.
+Targets of the derivative: the whole sign-off of r21 in the working build at
+commit bae0948 (`signoff run signoff/smilax_bie_lanes3.toml`), beside r20's
+on the trial outline, and our own runs on r21.
 
-| target | limit | measured | run |
-|---|---|---|---|
-| core clock at SS, 5% OCV, every mode | 840 ps | +34.6 ps setup slack (`copy_a_ready[2]` to the lane's credit) | sign-off, r20 |
-| hold at SS, TT and FF | no violation | +26.8, +15.5, +10.1 ps | sign-off, r20 |
-| copies per 1000 cycles, six lanes, six sets a packet | at least 5985 | 6000 | bench `workload`, sign-off, r20 |
-| descriptor to first copy, idle pipe | at most 8 cycles | 8 | bench `latency`, sign-off, r20 |
-| copies lost to set-list accesses under six-set load | at most 3 an access | 39 for 13 accesses | bench `tables`, sign-off, r20 |
-| port registers near the mean clock arrival | 42 ps | 16.2 ps at FF | sign-off, r20 |
-| clock slew | 60 ps | 26.6 ps at TT | sign-off, r20 |
-| static drop at the workload (2.4% holds 3% at 1.25 times peak) | 2.4% | 1.26% VDD, 1.14% VDD_SW, 1.50% VSS | sign-off `ir`, r20 |
-| power at TT, workload | | 177.2 mW | sign-off `power`, r20 |
-| synthesized cells | at most 1.5 times 102,000 | 62,728 | sign-off `size`, r20 |
-| bench coverage, mutants | 90%; 85% and 70% | 99.77% lines, 99.73% branches; 29 of 30, 18 of 20 | sign-off, r20 |
-| final layout equal to the RTL | proved | proved (2,346 outputs, 17,081 registers) | sign-off `equiv` and `rtl`, r20 |
-| scan chains | about 500 flops | 18 always-on and 17 pipe-B chains of 484 and 485, AHB 113 | r20 `scan_chains.txt` |
-| placed timing, trial | within 5% of the period | -0.17 ps at placement | r20, 3_6 |
-| outline at RTL freeze | 52%, about 1.3:1 | 307.638 x 237.060 um, 72,929 um2, 1.08 um ring | plan, from r20's cells and SRAMs |
+| target | limit | r20, trial outline | r21, frozen outline | run |
+|---|---|---|---|---|
+| core clock at SS, 5% OCV, every mode | 840 ps | +34.6 ps | +26.8 ps (`copy_a_ready[2]` to pipe A's event counter) | sign-off `slack` |
+| hold at SS, TT and FF | no violation | +26.8, +15.5, +10.1 ps | +24.2, +15.4, +10.0 ps | sign-off `slack` |
+| port registers near the mean clock arrival | 42 ps | 16.2 ps | 19.9 ps at FF | sign-off `clocks` |
+| clock slew | 60 ps | 26.6 ps | 26.7 ps at TT | sign-off `clocks` |
+| die area | 71,450 to 74,400 um2 | 69,161 um2 (fails) | 72,929 um2 (307.638 x 237.060 um, 1.30:1) | sign-off `goals` |
+| utilization, cells and SRAMs over the core | 50% to 54% | 54.9% (fails) | 52.1% (11,720 um2 of cells, 25,639 um2 of SRAMs) | `make check-targets` |
+| copies per 1000 cycles, six lanes, six sets a packet | at least 5985 | 6000 | 6000 | bench `workload` |
+| descriptor to first copy, idle pipe | at most 8 cycles | 8 | 8 | bench `latency` |
+| copies lost to set-list accesses under six-set load | at most 3 an access | 39 for 13 accesses | 39 for 13 accesses | bench `tables` |
+| static drop at the workload (2.4% holds 3% at 1.25 times peak) | 2.4% | 1.26%, 1.14%, 1.50% | 1.35% VDD, 1.23% VDD_SW, 1.41% VSS | sign-off `ir` |
+| static drop at 1.25 times peak, twelve SRAMs | 3% | 1.57%, 1.42%, 1.87% | 1.68% VDD, 1.53% VDD_SW, 1.77% VSS | `make ir-maps` on sign-off's drop |
+| power at TT, workload | | 177.2 mW | 176.9 mW, 133.0 mW of it in the SRAMs (estimate) | sign-off `power` |
+| synthesized cells | at most 1.5 times 102,000 | 62,728 | 62,728 | sign-off `size` |
+| bench coverage, mutants | 90%; 85% and 70% | 99.77%, 99.73%; 29 of 30, 18 of 20 | 99.77% lines, 99.73% branches; 30 of 30, 20 of 20 | sign-off `coverage`, `mutants` |
+| final layout equal to the RTL | proved | proved | proved (2,346 outputs, 17,082 registers) | sign-off `rtl`, `equiv` |
+| synthesized netlist equal to the RTL in CI | proved | no answer | proved in about 10 s | `make equivalence-lanes3` |
+| hand-off views rebuilt equal to the committed ones | equal | none | 4 of 4 | sign-off `rebuilt` |
+| DRC, LVS, routing | clean | clean | clean; 0 router violations after the repair | sign-off `drc`, `lvs`, `routing` |
+| scan chains | about 500 flops | 18 + 17 of 484 and 485, AHB 113 | the same | `scan_chains.txt` |
+| SLVT share | at most 32% | 11.6% | 11.5% (8,760 of 75,871 cells) | `make check-targets` |
+| spare cells | sized for the derivative | none | 71 groups, 710 cells, none used | `make spare-groups` |
+
+The whole run in the working build passed 29 checks and failed only `record`,
+whose rows in `runs/signoff.csv` were r20's (outline, core area and wire
+length differ); the release build renews them with `--record`.
 
 Closed:
 
-- interface (Smilax-BIE interface, section Three-lane derivative): ports, the
-  register map with bank 2 at 0xA000, the line-rate rule max(2, W, L) for
-  lists of up to eight sets and the cost of other lists, the set-list access
-  cost at full load; and the exception that a table write cut by a core reset
-  can answer ERROR though written, as in every release (review row R38);
-- plan (sections Three-lane derivative to RTL freeze of the derivative): the
-  walker's two-word window and five-word buffer, the cycle table to the first
-  copy in cycle 8, six packet slots, set-list sharing, the lane count's other
-  effects, cells estimated (51,000) against measured (62,728), pins before the
-  outline, the floorplan with each copy lane's clamps level with its pins;
-  review rows R31 to R39;
-- model, RTL and bench at three lanes: 12 runs in 29 s, the new `rates` and
-  `counters_b`, bank windows and alias addresses, the set-list cost, and the
-  kills of three of the eight seed-2 and seed-3 survivors, five left with
-  their reasons (`runs/mutants.rst`, R31); the walker's unit bench
-  (`tb/unit/walker_tb.sv` in the patch);
-- placed trials r12 to r19 and the first full pass r20 with sign-off in every
-  mode, and the RTL freeze at 985337e with its outline.
+- the die-area goal copied from the lock; the derivative laid out on its
+  frozen outline (r21), every coordinate derived from the outline, and the
+  target check passing at 52.1% with its pin sides, keep-outs, macro
+  orientations, chains, routing layers, 1,219 clamps and SLVT share;
+- spare cells placed by release 1.3's flow, 72 groups asked and 71 placed
+  (plan, section Closure of the derivative);
+- the repair routes again the nets of the detailed route's last violations
+  (R41) and repairs setup to 35 ps: +26.8 ps against +5.2 ps without a margin;
+- the equivalence of the derivative's synthesized netlist proves in CI, with
+  the walker's queue read past its end taken as any value (R40, run record in
+  `tools/`);
+- hand-off views in `views/lanes3/` (`make layout-lanes3-views`), checked
+  against the final netlist and by sign-off's `rebuilt` check, integration
+  notes and the labelled picture;
+- the netlist runs take the sequencer's state bits from several chains, since
+  r21's stitch put them on two;
+- the speed grade's design file now names its 800-ps constraints
+  (`constraints/func_fast.sdc`) as the flow's; layout r11 does not depend on it.
 
 Open:
 
-- the die-area goal (72,929 um2) is to enter the limits; closure on that
-  outline and the release follow;
-- eqcheck gave no answer on the derivative's synthesized netlist (inconclusive
-  after 12 minutes, `make equivalence-lanes3`), so CI leaves it out; sign-off's
-  `rtl` and `equiv` prove the netlist and the final layout equal to the RTL;
 - the walker's rate misses max(2, W, L) for lists of three or more words whose
   words each hold few lanes (about 6 cycles against 4 for twelve sets), a limit
   the interface states;
-- four counters never pass 0xFFFF in the bench (`runs/mutants.rst`);
-- the three mutants that survived r20's whole run now have tests (a copy held
-  alone on each lane keeps `STATUS` busy, pipe A's memory test restarts in the
-  cycle of its last read, `hrdata` is 0 on table writes, which the interface
-  now states); with them CI's `make function-lanes3` at 3a3cecf caught 30 of
-  30 and 20 of 20, with coverage unchanged, but no whole sign-off has run with
-  this bench;
-  `counters` and `counters_b` take about 7 s each;
-- no hand-off views, spare cells or metal fill for the derivative yet; the
-  uninterrupted fresh-clone `make signoff` of R32 belongs to its release.
+- a table write cut by a core reset can answer ERROR though written (review row
+  R38), kept as in every release;
+- five of the eight R31 survivors of the seed-2 and seed-3 mutant draws stay,
+  with their reasons (`runs/mutants.rst`), and four counters never pass 0xFFFF
+  in the bench;
+- setup is +26.8 ps against r20's +34.6 ps; a larger repair margin bought
+  little (the repair reached 21.7 ps in its own timing at 35 ps);
+- the derivative's equivalence proof in CI leans on the walker's pointers
+  staying below 5 (R40);
+- no metal fill, as for the releases; SRAM timing, power and drop are
+  estimates.
 
 ## Release 1.3
 
@@ -442,16 +446,17 @@ and its bad cases, the committed views against the synthesized netlist, the pin
 map, and the bad cases of the floorplan check, the target check, the views
 check, the spare-group table, the metal ECO's routed-net list, the drop
 maps and the endpoint classes. Beside these, after the patched copies are
-made, it runs the three-lane derivative's bench with coverage and mutants, its
-synthesis, its floorplan and placement, and the early sign-off of the placed
-design. `.ci/run` calls it. It passed at commit f2c7622 in a fresh clone with
+made, it runs the three-lane derivative's synthesis, and then its bench with
+coverage and mutants, the equivalence of its synthesized netlist, its
+floorplan and placement, and the early sign-off of the placed design. `.ci/run` calls it. It passed at commit f2c7622 in a fresh clone with
 an empty `HOME`, 31 steps in 21 minutes beside the derivative's whole
 sign-off run, again at 3917259 in 11 minutes on its own, and at 3a3cecf,
 with the bench's last tests, in 10 minutes. Before the
 derivative joined, it ran its 26 steps in turn, in 14.5 to 16.8 minutes
 (commits a41490c and f43acf0, `runs/release_1.3.rst`).
 
-Other targets: `make lanes3-pass` (the derivative's full pass, layout r20),
+Other targets: `make lanes3-pass` (the derivative's full pass to its views, layout r21),
+`make equivalence-lanes3`, `make layout-lanes3-views`,
 `make signoff-checks-lanes3` (its whole sign-off and own checks),
 `make function-lanes3`, `make synth-lanes3`, `make synth` (release 1.0), `make synth-eco` (release 1.1),
 `make synth-metal` (release 1.2), `make synth-fast` (release 1.3),
@@ -468,12 +473,12 @@ from a clean checkout: the layouts of releases 1.0 and 1.1, the metal ECO of
 release 1.2 on r9, its hand-off views (GDS, LEF, Liberty at each corner,
 netlist, SPEF, SDC by mode, UPF, scan chains, drop maps) in `build/views`, the
 layout pictures, release 1.3's fast part from its own synthesis with its views
-in `build/views_fast`, the three-lane derivative's full pass (`make
-lanes3-pass`), and for the three the whole sign-off, the netlist simulations,
-the target check and the drop maps, with the spare-group table of both parts
-and the wrapper bench once; with `SIGNOFF_RECORD=--record` it renews their
-rows in `runs/signoff.csv`. No whole `make signoff` has run since the
-derivative joined it; its steps ran one by one for r20. `make release-1.3-check` compares
+in `build/views_fast`, the three-lane derivative's full pass with its views in
+`build/views_lanes3` (`make lanes3-pass`), and for the three the whole
+sign-off, one at a time, and beside them the netlist simulations, the target
+check and the spare-group table, with the drop maps after each sign-off and
+the wrapper bench once; with `SIGNOFF_RECORD=--record` it renews their rows in
+`runs/signoff.csv`. `make release-1.3-check` compares
 r11's final DEF, netlist and chain list with `release/1.3/layout.sha256`. `make pin-map` prints the pins and bumps from the
 committed abstract. `build/` holds every result and can be a link to a larger
 disk.
@@ -513,4 +518,4 @@ KLayout).
 | `doc/` | plan, interface, design review |
 | `runs/` | run table, run records, layout pictures; `runs/fast/` those of the fast part, `runs/lanes3/` those of the derivative |
 | `release/` | checksums of the layouts of releases 1.0 to 1.3, and the committed views of 1.0 and 1.1 |
-| `views/` | hand-off views of release 1.2, the standard part, and in `views/fast/` of release 1.3, the fast part |
+| `views/` | hand-off views of release 1.2, the standard part, in `views/fast/` of release 1.3, the fast part, and in `views/lanes3/` of release 1.4, the three-lane derivative |
