@@ -44,7 +44,7 @@ SIGNOFF_LANES3_CONFIG = signoff/smilax_bie_lanes3.toml
 
 include $(wildcard tools/*.mk)
 
-.PHONY: early bench function function-1.0 function-1.1 function-fast function-lanes3 eco-source metal-source fast-source lanes3-source signoff release-1.0 release-1.1 release-1.0-views release-1.1-views release-1.2-check release-1.3 release-1.3-check lanes3-pass release-1.0-synth-check release-1.0-place-check signoff-checks signoff-checks-fast signoff-checks-lanes3 spare-groups spare-groups-bad metal-nets-bad ir-maps ir-maps-cases sta-classes-cases views-check views-check-bad pin-map pin-map-cases \
+.PHONY: early bench function function-1.0 function-1.1 function-fast function-lanes3 eco-source metal-source fast-source lanes3-source signoff release-1.0 release-1.1 release-1.0-views release-1.1-views release-1.2-check release-1.3 release-1.3-check release-1.4-check lanes3-pass release-1.0-synth-check release-1.0-place-check signoff-checks signoff-checks-fast signoff-checks-lanes3 spare-groups spare-groups-bad metal-nets-bad ir-maps ir-maps-cases sta-classes-cases views-check views-check-bad pin-map pin-map-cases \
   layout-picture-labelled layout-lanes3-picture-labelled ci clean
 
 # SIGN-OFF
@@ -209,6 +209,10 @@ release-1.2-check:
 # Release 1.3's layout (run r11) against the signed-off one.
 release-1.3-check:
 	cd $(LAYOUT_WORK)/results/asap7/smilax_bie/fast && sha256sum -c $(CURDIR)/release/1.3/layout.sha256
+
+# Release 1.4's layout (run r21, the three-lane derivative) against the signed-off one.
+release-1.4-check:
+	cd $(LAYOUT_LANES3_RESULTS) && sha256sum -c $(CURDIR)/release/1.4/layout.sha256
 
 # Each release's hand-off views, rebuilt from its own layout, and its own
 # configuration's check of the committed ones. Release 1.0's abstract leaves M1

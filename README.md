@@ -517,5 +517,5 @@ KLayout).
 | `tests/cases/` | inputs that our checks must fail on |
 | `doc/` | plan, interface, design review |
 | `runs/` | run table, run records, layout pictures; `runs/fast/` those of the fast part, `runs/lanes3/` those of the derivative |
-| `release/` | checksums of the layouts of releases 1.0 to 1.3, and the committed views of 1.0 and 1.1 |
+| `release/` | checksums of the layouts of releases 1.0 to 1.4, and the committed views of 1.0 and 1.1 |
 | `views/` | hand-off views of release 1.2, the standard part, in `views/fast/` of release 1.3, the fast part, and in `views/lanes3/` of release 1.4, the three-lane derivative |
