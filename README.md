@@ -448,10 +448,10 @@ check, the spare-group table, the metal ECO's routed-net list, the drop
 maps and the endpoint classes. Beside these, after the patched copies are
 made, it runs the three-lane derivative's synthesis, and then its bench with
 coverage and mutants, the equivalence of its synthesized netlist, its
-floorplan and placement, and the early sign-off of the placed design. `.ci/run` calls it. It passed at commit f2c7622 in a fresh clone with
-an empty `HOME`, 31 steps in 21 minutes beside the derivative's whole
-sign-off run, again at 3917259 in 11 minutes on its own, and at 3a3cecf,
-with the bench's last tests, in 10 minutes. Before the
+floorplan and placement, and the early sign-off of the placed design. `.ci/run` calls it. It passed at commit 4913db3 in a fresh clone with
+an empty `HOME`, 32 steps in 645 s (under 11 minutes) beside the release
+build of release 1.4; before, at f2c7622 (31 steps, 21 minutes beside a whole
+sign-off run) and at 3a3cecf (10 minutes). Before the
 derivative joined, it ran its 26 steps in turn, in 14.5 to 16.8 minutes
 (commits a41490c and f43acf0, `runs/release_1.3.rst`).
 
