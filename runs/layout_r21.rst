@@ -171,5 +171,7 @@ Own checks
   bits 0 and 2 on ``scan_ao[15]``, and the bench loaded them from one chain.
   The lists now give each bit's chain, and the derivative's shift run loads
   each bit from its own chain's stream: 8 of 8 codes loaded, 525 shifts, no
-  unknown edge. The functional, power-on and reset runs passed; the memory
-  test and the scan shift of the chains are recorded with the release build.
+  unknown edge. The functional, power-on, reset and memory-test runs passed
+  (``BIST_STATUS 0000000f after the last test``), and the scan shift passed
+  through all 36 chains (``scan_shift: 36 passed, 0 failed``), all in the
+  working build at bae0948.
