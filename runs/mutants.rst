@@ -258,3 +258,7 @@ bench, CI's ``make function-lanes3`` in a fresh clone of commit 3a3cecf caught
 at 99.77% of lines and 99.73% of branches.
 A first version of the ``hrdata`` check also covered register writes, which
 return the register, and failed on ``DRAIN``; it was narrowed to table writes.
+
+The whole sign-off of layout r21 (working build at commit bae0948) ran that
+bench and caught 30 of 30 and 20 of 20 in its default draw (two others proved
+equivalent), with the same coverage (``runs/layout_r21.rst``).
