@@ -47,19 +47,19 @@ smilax_bie_fast,wire_length_um,725324
 smilax_bie_lanes3,bench_copies_per_kcycle,6000
 smilax_bie_lanes3,bench_first_copy_cycles,8
 smilax_bie_lanes3,bench_list_access_copies_lost,39
-smilax_bie_lanes3,cell_area_um2,11676
-smilax_bie_lanes3,core_area_um2,68019.7
-smilax_bie_lanes3,die_area_um2,69160.8
+smilax_bie_lanes3,cell_area_um2,11724.4
+smilax_bie_lanes3,core_area_um2,71756.8
+smilax_bie_lanes3,die_area_um2,72928.7
 smilax_bie_lanes3,excepted_endpoints,970
 smilax_bie_lanes3,exceptions,17
-smilax_bie_lanes3,hold_slack_ns,0.010054
+smilax_bie_lanes3,hold_slack_ns,0.010037
 smilax_bie_lanes3,max_delays_ns,13.34
 smilax_bie_lanes3,period_ns,0.84
-smilax_bie_lanes3,power_mw,177.185
-smilax_bie_lanes3,setup_slack_ns,0.034649
+smilax_bie_lanes3,power_mw,176.937
+smilax_bie_lanes3,setup_slack_ns,0.026758
 smilax_bie_lanes3,synth_cells,62728
 smilax_bie_lanes3,timed_endpoints,169269
-smilax_bie_lanes3,wire_length_um,1.11506e+06
+smilax_bie_lanes3,wire_length_um,1.1577e+06
 smilax_bie_metal,bench_copies_per_kcycle,4000
 smilax_bie_metal,bench_first_copy_cycles,7
 smilax_bie_metal,cell_area_um2,7597.84

@@ -65,8 +65,18 @@ on the trial outline, and our own runs on r21.
 | spare cells | sized for the derivative | none | 71 groups, 710 cells, none used | `make spare-groups` |
 
 The whole run in the working build passed 29 checks and failed only `record`,
-whose rows in `runs/signoff.csv` were r20's (outline, core area and wire
-length differ); the release build renews them with `--record`.
+whose rows in `runs/signoff.csv` were still r20's.
+
+Release 1.4 is **signed off** by its release build: one uninterrupted `make
+signoff SIGNOFF_RECORD=--record` in a fresh clone of commit bae0948 beside the
+lock took 1 hour 43 minutes (6,166 s) and ended with exit 0. It rebuilt
+releases 1.0 and 1.1 byte for byte, releases 1.2 and 1.3 equal to their
+checksums, and r21 equal to the working build's (`release/1.4/`), and gave
+SIGNOFF PASS for release 1.2 (30 checks), release 1.3 (30) and the derivative
+(29, with `lock` and the die-area goal), with every own run passing; its
+figures are the rows in `runs/signoff.csv` and the record is
+`runs/release_1.4.rst`. Later commits hold records and documents only, and the
+`release-1.4-check` target.
 
 Closed:
 
