@@ -69,3 +69,18 @@ Own runs, all passed:
 
 The wrapper bench with the internal checks ran once, with release 1.2's own
 runs, and passed.
+
+The release run
+---------------
+
+In the same clone, after the build::
+
+  signoff run signoff/smilax_bie_lanes3.toml --release --out build/signoff/release_lanes3
+  PASS  lock         3 of 3 items passed
+  PASS  rebuilt      4 of 4 items passed
+  PASS  equiv        6 of 6 items passed
+  PASS  slack        96 of 96 items passed
+  PASS  record       18 of 18 items passed
+  SIGNOFF PASS smilax_bie_lanes3: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Nothing is open: ``signoff/pending`` is empty.

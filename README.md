@@ -75,8 +75,11 @@ checksums, and r21 equal to the working build's (`release/1.4/`), and gave
 SIGNOFF PASS for release 1.2 (30 checks), release 1.3 (30) and the derivative
 (29, with `lock` and the die-area goal), with every own run passing; its
 figures are the rows in `runs/signoff.csv` and the record is
-`runs/release_1.4.rst`. Later commits hold records and documents only, and the
-`release-1.4-check` target.
+`runs/release_1.4.rst`. In the same clone,
+`signoff run signoff/smilax_bie_lanes3.toml --release` ended in SIGNOFF PASS
+with nothing open, 30 checks, `record` 18 of 18. Later commits hold records and
+documents only, and the `release-1.4-check` target; CI passed again at
+ec9b89d in a fresh clone with an empty `HOME` (32 steps, 911 s).
 
 Closed:
 
