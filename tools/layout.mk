@@ -486,3 +486,58 @@ layout-lanes3-views:
 layout-lanes3-views-commit:
 	mkdir -p views/lanes3
 	cp $(addprefix $(LANES3_VIEWS)/,$(LAYOUT_VIEWS_COMMITTED)) views/lanes3/
+
+# RELEASE 1.5
+# The low-power part: release 1.2's function with clock gates, laid out afresh
+# in variant lp on release 1.0's floorplan and pins, with release 1.1's spare
+# groups placed by the flow and the clock gates freed (flow/clock_gates.tcl).
+# Placement is judged before the tree, global routing before the detailed
+# route.
+LP_RUNS = runs/lp
+LAYOUT_LP_NETLIST ?= $(SYNTH_LP_NETLIST)
+LAYOUT_LP_RESULTS = $(LAYOUT_WORK)/results/asap7/smilax_bie/lp
+LAYOUT_LP = LAYOUT_VARIANT=lp LAYOUT_NETLIST=$(LAYOUT_LP_NETLIST) \
+  LAYOUT_FLOW_ARGS="FLOW_SPARE_GROUPS=$(ECO_SPARE_GROUPS) FLOW_CLOCK_GATES=1" \
+  LAYOUT_PICTURE=$(LAYOUT_WORK)/layout_lp_placed.png
+
+.PHONY: layout-lp-place layout-lp-grt layout-lp-route layout-lp-eco layout-lp-views layout-lp-views-commit layout-lp-pictures
+
+layout-lp-place: $(LAYOUT_LP_NETLIST)
+	$(MAKE) layout $(LAYOUT_LP)
+	$(MAKE) layout-sta $(LAYOUT_LP) STA_DB=$(LAYOUT_LP_RESULTS)/3_6_place_repair_timing.odb \
+	  STA_SDC=constraints/func.sdc STA_SPEF=placement STA_OUT=$(LAYOUT_WORK)/sta/lp_placed.tsv
+
+layout-lp-grt:
+	$(MAKE) layout-cts layout-grt $(LAYOUT_LP)
+	$(MAKE) layout-sta $(LAYOUT_LP) STA_DB=$(LAYOUT_LP_RESULTS)/5_1_grt.odb \
+	  STA_SDC=constraints/func.sdc STA_SPEF=global_route STA_OUT=$(LAYOUT_WORK)/sta/lp_grt.tsv
+
+layout-lp-route:
+	$(MAKE) layout-route layout-final layout-gds $(LAYOUT_LP)
+
+# The repair on sign-off's parasitics of the routed layout, which its
+# parasitics step writes with --out build/signoff/lp_parasitics.
+LP_ECO_PARASITICS ?= build/signoff/lp_parasitics/parasitics
+
+layout-lp-eco:
+	$(MAKE) layout-eco $(LAYOUT_LP) LAYOUT_ECO_PARASITICS=$(LP_ECO_PARASITICS)
+
+# The hand-off views on sign-off's extraction of the final layout, written
+# with --out build/signoff/views_lp. The abstract and timing views are
+# committed under views/lp/.
+LP_VIEWS = build/views_lp
+LP_VIEW_PARASITICS ?= build/signoff/views_lp/parasitics
+
+layout-lp-views:
+	$(MAKE) layout-views $(LAYOUT_LP) LAYOUT_VIEWS=$(LP_VIEWS) LAYOUT_VIEW_PARASITICS=$(LP_VIEW_PARASITICS)
+
+layout-lp-views-commit:
+	mkdir -p views/lp
+	cp $(addprefix $(LP_VIEWS)/,$(LAYOUT_VIEWS_COMMITTED)) views/lp/
+
+layout-lp-pictures:
+	mkdir -p $(LP_RUNS)
+	$(MAKE) layout-picture $(LAYOUT_LP) LAYOUT_PICTURE_DEF=6_final.def LAYOUT_PICTURE=$(LP_RUNS)/layout_final.png
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(LAYOUT_LP_RESULTS)/6_final.def \
+	  LAYOUT_PICTURE=$(LAYOUT_WORK)/layout_lp_routed.png LAYOUT_PICTURE_VIEW=routing openroad -no_init -exit flow/picture.tcl
+	convert $(LAYOUT_WORK)/layout_lp_routed.png -resize 800x -colors 64 $(LP_RUNS)/layout_routed.png

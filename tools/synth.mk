@@ -64,6 +64,8 @@ empty =
 space = $(empty) $(empty)
 
 EQCHECK_SYNTH ?= $(SYNTH_DIR)
+EQCHECK_HINTS ?= stages
+EQCHECK_KEYS ?=
 
 # The names that the rest of the project uses.
 equivalence: eqcheck
@@ -77,7 +79,8 @@ equivalence-metal:
 eqcheck: $(EQCHECK_SYNTH)/smilax_bie.v
 	rm -rf $(EQCHECK_DIR)
 	mkdir -p $(EQCHECK_DIR)/in
-	cp -r $(EQCHECK_SYNTH)/smilax_bie.v $(EQCHECK_SYNTH)/reference.v $(EQCHECK_SYNTH)/reference.v.boxes $(EQCHECK_SYNTH)/stages $(EQCHECK_DIR)/in/
+	cp -r $(EQCHECK_SYNTH)/smilax_bie.v $(EQCHECK_SYNTH)/reference.v $(EQCHECK_SYNTH)/reference.v.boxes \
+	  $(EQCHECK_SYNTH)/$(EQCHECK_HINTS) $(EQCHECK_DIR)/in/
 	printf '%s\n' \
 	  "input_paths:" \
 	  "  - ['in/reference.v', 'in/reference.v.boxes']" \
@@ -91,7 +94,8 @@ eqcheck: $(EQCHECK_SYNTH)/smilax_bie.v
 	  "clock: [clk, hclk]" \
 	  "control_rule: off" \
 	  "constants: {scan_en: 0}" \
-	  "hints: ['in/stages']" \
+	  "hints: ['in/$(EQCHECK_HINTS)']" \
+	  $(EQCHECK_KEYS) \
 	  "budget_wall_s: $(EQCHECK_BUDGET_S)" \
 	  "threads: $(SYNTH_THREADS)" \
 	  "report_json: report.json" \
@@ -150,3 +154,40 @@ equivalence-lanes3:
 	  EQCHECK_GOLDEN_X=dont_care EQCHECK_BUDGET_S=$(EQCHECK_LANES3_BUDGET_S)
 
 CLEAN += $(SYNTH_LANES3_DIR) $(dir $(SYNTH_DIR))eqcheck_lanes3
+
+# LOW-POWER PART
+# Release 1.2's function with clock gates in the SRAM wrappers and on register
+# groups, from the patched copy's own design file. The gate cells are freed for
+# this part only. The output read pointers load under pop, which copy_ready
+# sets in the same cycle, the descriptor link register on desc_valid's
+# handshake and the AHB address phase on hready, so none of them is gated.
+SYNTH_LP_DIR = build/synth_lp
+SYNTH_LP_NETLIST = $(SYNTH_LP_DIR)/smilax_bie.v
+LP_RTL = $(addprefix $(LP_SOURCE)/,$(RTL))
+SYNTH_LP_GATE ?= ICGx1_ASAP7_75t_R
+SYNTH_LP_GATE_MIN_BITS ?= 8
+SYNTH_LP_GATE_MAX_BITS ?= 64
+SYNTH_LP_GATE_EXCLUDE ?= u_pipe_*.g_lane*.u_lane.output_read* u_pipe_*.u_desc.out_desc* u_ahb.phase_*
+SYNTH_LP_ENV = SYNTH_CLOCK_GATE=$(SYNTH_LP_GATE) SYNTH_CLOCK_GATE_MIN_BITS=$(SYNTH_LP_GATE_MIN_BITS) \
+  SYNTH_CLOCK_GATE_MAX_BITS=$(SYNTH_LP_GATE_MAX_BITS) SYNTH_CLOCK_GATE_EXCLUDE="$(SYNTH_LP_GATE_EXCLUDE)"
+
+.PHONY: synth-lp equivalence-lp
+
+synth-lp: $(SYNTH_LP_NETLIST)
+
+$(SYNTH_LP_NETLIST): $(LP_SOURCE)/design.json $(wildcard constraints/*.sdc) tools/synth.mk tools/synth.tcl tools/cells_by_unit.py \
+  scripts/clock_gates.py
+	rm -rf $(SYNTH_LP_DIR)
+	mkdir -p $(SYNTH_LP_DIR)
+	$(SYNTH_LP_ENV) gatesyn tools/synth.tcl $(SYNTH_LP_DIR) $(LP_RTL) 2>&1 | tee $(SYNTH_LP_DIR)/synth.log
+	python3 scripts/clock_gates.py --rename $(SYNTH_LP_DIR)/smilax_bie.json $(SYNTH_LP_NETLIST) $(SYNTH_LP_DIR)/clock_gates.csv \
+	  | tee $(SYNTH_LP_DIR)/clock_gates.txt
+	python3 tools/cells_by_unit.py $(SYNTH_LP_DIR)/smilax_bie.json $(SYNTH_LP_DIR)/cells.txt $(SYNTH_LP_DIR)/cells_by_unit.csv \
+	  | tee $(SYNTH_LP_DIR)/units.txt
+
+# The gates' hints join the stages, so that the proof pairs each gated register.
+equivalence-lp:
+	$(MAKE) eqcheck EQCHECK_SYNTH=$(SYNTH_LP_DIR) EQCHECK_DIR=$(realpath $(dir $(SYNTH_DIR)))/eqcheck_lp EQCHECK_HINTS=hints \
+	  EQCHECK_KEYS="\"clock_gates: as_enables\""
+
+CLEAN += $(SYNTH_LP_DIR) $(dir $(SYNTH_DIR))eqcheck_lp

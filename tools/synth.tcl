@@ -4,8 +4,14 @@ set sources [lrange $argv 1 end]
 # LIBRARIES
 read_liberty {*}$::env(SYNTH_LIBERTY)
 
-# DFFHQx4 has no scan twin. The other patterns are the platform's own.
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+# DFFHQx4 has no scan twin. The other patterns are the platform's own. The
+# low-power part frees the clock gates.
+set gating [expr {[info exists ::env(SYNTH_CLOCK_GATE)] && $::env(SYNTH_CLOCK_GATE) ne ""}]
+if {$gating} {
+  set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4*}
+} else {
+  set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+}
 set_thread_count $::env(SYNTH_THREADS)
 
 # DESIGN
@@ -32,6 +38,15 @@ set_false_path -from [get_ports mbist_mode]
 set_dont_touch [get_cells -hierarchical *.u_clamp.u_and]
 set_dont_touch [get_cells -hierarchical *.u_clock_gate.u_icg]
 
+# CLOCK GATING
+# Registers that share a load enable get a gate of at least SYNTH_CLOCK_GATE_MIN_BITS
+# bits. The excluded registers load in nearly every cycle or under an enable that an
+# input port sets in the same cycle.
+if {$gating} {
+  set_clock_gating -cells $::env(SYNTH_CLOCK_GATE) -min_bits $::env(SYNTH_CLOCK_GATE_MIN_BITS) \
+    -max_bits $::env(SYNTH_CLOCK_GATE_MAX_BITS) -except $::env(SYNTH_CLOCK_GATE_EXCLUDE)
+}
+
 # SYNTHESIS
 # Port budgets count from the mean clock arrival at the registers, not from the clock port, so the
 # clock tree's depth is charged to no port.
@@ -47,3 +62,6 @@ report_cell_usage > $out_dir/cells.txt
 write_netlist $out_dir/smilax_bie.v
 write_json $out_dir/smilax_bie.json
 write_reference -findings $out_dir/reference.findings $out_dir/reference.v
+if {$gating} {
+  write_hints $out_dir/hints
+}
