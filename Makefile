@@ -42,9 +42,16 @@ LANES3_SOURCE = build/lanes3_source
 LANES3_CHANGE = lanes3/lanes3.patch
 SIGNOFF_LANES3_CONFIG = signoff/smilax_bie_lanes3.toml
 
+# RELEASE 1.5
+# The low-power part keeps release 1.2's function, bench and slot. Its RTL
+# change is one patch on release 1.2's copy, which may touch the RTL alone.
+LP_SOURCE = build/lp_source
+LP_CHANGE = lp/lp.patch
+SIGNOFF_LP_CONFIG = signoff/smilax_bie_lp.toml
+
 include $(wildcard tools/*.mk)
 
-.PHONY: early bench function function-1.0 function-1.1 function-fast function-lanes3 eco-source metal-source fast-source lanes3-source signoff release-1.0 release-1.1 release-1.0-views release-1.1-views release-1.2-check release-1.3 release-1.3-check release-1.4-check lanes3-pass release-1.0-synth-check release-1.0-place-check signoff-checks signoff-checks-fast signoff-checks-lanes3 spare-groups spare-groups-bad metal-nets-bad ir-maps ir-maps-cases sta-classes-cases views-check views-check-bad pin-map pin-map-cases \
+.PHONY: early bench function function-1.0 function-1.1 function-fast function-lanes3 function-lp eco-source metal-source fast-source lanes3-source lp-source lp-patch-bad signoff release-1.0 release-1.1 release-1.0-views release-1.1-views release-1.2-check release-1.3 release-1.3-check release-1.4-check lanes3-pass release-1.0-synth-check release-1.0-place-check signoff-checks signoff-checks-fast signoff-checks-lanes3 spare-groups spare-groups-bad metal-nets-bad ir-maps ir-maps-cases sta-classes-cases views-check views-check-bad pin-map pin-map-cases \
   layout-picture-labelled layout-lanes3-picture-labelled ci clean
 
 # SIGN-OFF
@@ -119,6 +126,29 @@ $(LANES3_SOURCE)/design.json: $(METAL_SOURCE)/design.json $(LANES3_CHANGE)
 	tar cf - -C $(METAL_SOURCE) $(ECO_COPIED) | tar xf - -C $(LANES3_SOURCE)
 	sed 's|$(METAL_SOURCE)/|$(LANES3_SOURCE)/|g' $(METAL_SOURCE)/design.json > $@
 	patch -p1 -F 0 -s -d $(LANES3_SOURCE) < $(LANES3_CHANGE)
+
+# The copy with the low-power part's change, made from release 1.2's copy.
+lp-source: $(LP_SOURCE)/design.json
+
+$(addprefix $(LP_SOURCE)/,$(ECO_COPIED)): $(LP_SOURCE)/design.json ;
+
+$(LP_SOURCE)/design.json: $(METAL_SOURCE)/design.json $(LP_CHANGE) scripts/patch_scope.py
+	python3 scripts/patch_scope.py $(LP_CHANGE) rtl/
+	rm -rf $(LP_SOURCE)
+	mkdir -p $(LP_SOURCE)
+	tar cf - -C $(METAL_SOURCE) $(ECO_COPIED) | tar xf - -C $(LP_SOURCE)
+	sed 's|$(METAL_SOURCE)/|$(LP_SOURCE)/|g' $(METAL_SOURCE)/design.json > $@
+	patch -p1 -F 0 -s -d $(LP_SOURCE) < $(LP_CHANGE)
+
+# The scope check must fail on a patch that also touches the bench.
+lp-patch-bad:
+	mkdir -p build/lp_cases
+	! python3 scripts/patch_scope.py tests/cases/lp_touches_bench.patch rtl/ > build/lp_cases/scope.log
+	grep -q 'FAIL tb/smilax_bie_tb.sv lies outside rtl/' build/lp_cases/scope.log
+
+# The low-power part's bench with its coverage and mutants.
+function-lp: $(LP_SOURCE)/design.json
+	signoff run $(SIGNOFF_LP_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function_lp
 
 # The derivative's bench with its coverage and mutants.
 function-lanes3: $(LANES3_SOURCE)/design.json
@@ -412,6 +442,68 @@ layout-lanes3-picture-labelled:
 	python3 scripts/label_picture.py $(LAYOUT_WORK)/layout_lanes3_outline.png $(LANES3_LABELLED_DEF) $(LANES3_LABELLED_PICTURE) \
 	  --resolution $(LANES3_LABELLED_RESOLUTION) --lanes 3 --sram-names paths --placed-def $(LANES3_LABELLED_PLACED_DEF) \
 	  --title "Smilax-BIE three-lane derivative: SRAMs, pipe-B fence, clamp column and pin groups"
+
+# WALKER UNIT BENCH
+# The derivative's set walker alone under random traffic, with the packet
+# queue's pointers and count checked against its depth in every cycle. The bad
+# case drops the pointer wrap and must stop on the pointer check.
+WALKER_LANES3_WORK = build/walker_lanes3
+WALKER_CASES = build/walker_cases
+
+.PHONY: walker-lanes3-bench walker-lanes3-bench-bad
+
+walker-lanes3-bench: $(LANES3_SOURCE)/design.json
+	mkdir -p $(WALKER_LANES3_WORK)
+	tb/unit/run_walker_lanes3.sh > $(WALKER_LANES3_WORK)/bench.log 2>&1 || { tail -n 20 $(WALKER_LANES3_WORK)/bench.log; exit 1; }
+	grep -h ' queued$$\|^walker_lanes3_tb PASS' $(WALKER_LANES3_WORK)/bench.log
+
+walker-lanes3-bench-bad: $(LANES3_SOURCE)/design.json
+	rm -rf $(WALKER_CASES) && mkdir -p $(WALKER_CASES)
+	sed -f tests/cases/walker_no_wrap.sed $(LANES3_SOURCE)/rtl/bie_set_walker.sv > $(WALKER_CASES)/bie_set_walker.sv
+	! cmp -s $(LANES3_SOURCE)/rtl/bie_set_walker.sv $(WALKER_CASES)/bie_set_walker.sv
+	! WALKER_SOURCE=$(WALKER_CASES)/bie_set_walker.sv WALKER_BUILD=$(WALKER_CASES)/obj tb/unit/run_walker_lanes3.sh \
+	  > $(WALKER_CASES)/no_wrap.log 2>&1
+	grep "write_pointer 5 is past the queue's last place 4" $(WALKER_CASES)/no_wrap.log
+
+# POWER REPORT
+# The power of one sign-off run by cell class and by unit, from its power table
+# and the final netlist. The classes must add up to the run's power_mw.
+CONFIG ?= signoff/smilax_bie_metal.toml
+POWER_SIGNOFF_DIR ?=
+POWER_REPORT_DIR = build/power_report
+POWER_CASES = $(POWER_REPORT_DIR)/cases
+
+.PHONY: power-report power-report-bad
+
+power-report:
+	mkdir -p $(POWER_REPORT_DIR)
+	python3 scripts/power_report.py $(CONFIG) $(if $(POWER_SIGNOFF_DIR),--signoff-dir $(POWER_SIGNOFF_DIR)) \
+	  --out $(POWER_REPORT_DIR)/$(basename $(notdir $(CONFIG)))
+
+# A small case adds up by class and by unit. An unparsed line, an instance that
+# is not in the netlist and a total off power_mw must each fail.
+power-report-bad:
+	mkdir -p $(POWER_CASES)
+	python3 scripts/power_report.py tests/cases/power_report_small/small.toml --signoff-dir tests/cases/power_report_small \
+	  --out $(POWER_CASES)/small > $(POWER_CASES)/small.log
+	grep -qxF '# generated by scripts/power_report.py from tests/cases/power_report_small/power/instances.tsv' \
+	  $(POWER_CASES)/small_classes.csv
+	grep -qxF 'clock_buffers,clock buffers,5,0.1200' $(POWER_CASES)/small_classes.csv
+	grep -qxF 'flops,flip-flops and latches,4,0.0470' $(POWER_CASES)/small_classes.csv
+	grep -qxF 'u_pipe_a.g_lane[0].u_lane,2,0.0000,0.0000,0.0000,0.0250,0.0000,0.0000,0.0000,0.0040,0.0020,0.0310' \
+	  $(POWER_CASES)/small_units.csv
+	grep -qxF 'u_pipe_a.u_bift,2,2.0000,3.0000,0.3000,0.0000,0.0000,0.0000,0.0000,0.0020,0.0010,5.3030' \
+	  $(POWER_CASES)/small_units.csv
+	grep -q '^PASS total 5.5060 mW matches power_mw 5.5060 mW' $(POWER_CASES)/small.log
+	python3 scripts/power_report.py tests/cases/power_report_bad/bad.toml --signoff-dir tests/cases/power_report_bad/unparsed \
+	  --out $(POWER_CASES)/unparsed > $(POWER_CASES)/unparsed.log; test $$? -eq 1
+	grep -q '^FAIL .*/unparsed/power/instances.tsv line 3: unparsed line, a figure is not a number' $(POWER_CASES)/unparsed.log
+	python3 scripts/power_report.py tests/cases/power_report_bad/bad.toml --signoff-dir tests/cases/power_report_bad/stranger \
+	  --out $(POWER_CASES)/stranger > $(POWER_CASES)/stranger.log; test $$? -eq 1
+	grep -q '^FAIL .* line 3: instance clkbuf_1_0_clk is not in tests/cases/power_report_bad/6_final.v' $(POWER_CASES)/stranger.log
+	python3 scripts/power_report.py tests/cases/power_report_bad/bad.toml --signoff-dir tests/cases/power_report_bad/mismatch \
+	  --out $(POWER_CASES)/mismatch > $(POWER_CASES)/mismatch.log; test $$? -eq 1
+	grep -q '^FAIL total 5.3620 mW differs from power_mw 5.5620 mW' $(POWER_CASES)/mismatch.log
 
 # CONTINUOUS INTEGRATION
 ci:

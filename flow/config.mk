@@ -16,8 +16,10 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # The platform sets this list after the design's own settings, so it is overridden
-# whole. DFFHQx4 has no scan twin.
-override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+# whole. DFFHQx4 has no scan twin. The low-power part frees the clock gates
+# (FLOW_CLOCK_GATES = 1).
+FLOW_GATE_CELLS = $(if $(filter 1,$(FLOW_CLOCK_GATES)),,ICG* )
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* $(FLOW_GATE_CELLS)DFFHQx4*
 
 # FLOORPLAN
 export DIE_AREA = 0 0 263.358 203.04

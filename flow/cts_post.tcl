@@ -26,9 +26,31 @@ proc clock_leaves {net inverted} {
 # SRAM CLOCKS
 # Each SRAM gets a leaf of its own: a copy of the leaf buffer nearest its clock
 # pin, on the same parent net, so that it is clocked with its registers and adds
-# no load to their leaf, which then kept the clock slew at 83 ps.
+# no load to their leaf, which then kept the clock slew at 83 ps. An SRAM clock
+# gate stands in that copy's place on the parent net, so that the macro is
+# clocked later than its registers by the gate's delay less a leaf buffer's.
 set index 0
 foreach {pin root} $::sram_clocks {
+  if {[[$pin getMTerm] getName] eq "CLK"} {
+    set best {}
+    foreach leaf [clock_leaves $root 0] {
+      lassign [[lindex $leaf 1] getLocation] leaf_x leaf_y
+      lassign [pin_point $pin] x y
+      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+      if {$best eq {} || $distance < [lindex $best 0]} {
+        set best [list $distance {*}$leaf]
+      }
+    }
+    lassign $best distance leaf driver
+    foreach input [$driver getITerms] {
+      if {[$input isInputSignal]} {
+        $pin connect [$input getNet]
+      }
+    }
+    utl::info FLW 941 "[[$pin getInst] getName] on [[$pin getNet] getName] beside [$driver getName],\
+      [format %.1f [expr {$distance / double([$block getDbUnitsPerMicron])}]] um from its pin"
+    continue
+  }
   lassign [pin_point $pin] x y
   set best {}
   foreach leaf [clock_leaves $root 0] {

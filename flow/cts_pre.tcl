@@ -12,11 +12,16 @@ set_wire_rc -clock -layer M5
 # about 150 ps before their registers. Their clock pins are taken off the clock
 # nets here and hung on the register tree once it stands.
 set ::sram_clocks {}
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set pin [$inst findITerm clk]
-    lappend ::sram_clocks $pin [$pin getNet]
-    $pin disconnect
+if {[info exists ::env(FLOW_CLOCK_GATES)] && $::env(FLOW_CLOCK_GATES) eq "1"} {
+  source [file join [file dirname [info script]] clock_gates.tcl]
+  set ::sram_clocks [take_sram_gates_off [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_R]]
+} else {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set pin [$inst findITerm clk]
+      lappend ::sram_clocks $pin [$pin getNet]
+      $pin disconnect
+    }
   }
 }
 

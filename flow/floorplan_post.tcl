@@ -6,6 +6,10 @@ set dbu [$block getDbUnitsPerMicron]
 
 # SCAN FLOPS
 source [file join [file dirname [info script]] scan_swap.tcl]
+if {[info exists ::env(FLOW_CLOCK_GATES)] && $::env(FLOW_CLOCK_GATES) eq "1"} {
+  source [file join [file dirname [info script]] clock_gates.tcl]
+  connect_gate_test_enables
+}
 
 # CLAMP COLUMN
 # The clamps and the pipe-B clock gate stay on VDD, just east of the fence.
