@@ -496,8 +496,11 @@ layout-lanes3-views-commit:
 LP_RUNS = runs/lp
 LAYOUT_LP_NETLIST ?= $(SYNTH_LP_NETLIST)
 LAYOUT_LP_RESULTS = $(LAYOUT_WORK)/results/asap7/smilax_bie/lp
+# The repair on sign-off's parasitics keeps 20 ps of setup, which r10's +13.2 ps
+# margin asks and r23's repair without it missed by 0.35 ps.
+LP_ECO_SETUP_MARGIN ?= 20
 LAYOUT_LP = LAYOUT_VARIANT=lp LAYOUT_NETLIST=$(LAYOUT_LP_NETLIST) \
-  LAYOUT_FLOW_ARGS="FLOW_SPARE_GROUPS=$(ECO_SPARE_GROUPS) FLOW_CLOCK_GATES=1" \
+  LAYOUT_FLOW_ARGS="FLOW_SPARE_GROUPS=$(ECO_SPARE_GROUPS) FLOW_CLOCK_GATES=1 ECO_SETUP_MARGIN=$(LP_ECO_SETUP_MARGIN)" \
   LAYOUT_PICTURE=$(LAYOUT_WORK)/layout_lp_placed.png
 
 .PHONY: layout-lp-place layout-lp-grt layout-lp-route layout-lp-eco layout-lp-views layout-lp-views-commit layout-lp-pictures
@@ -541,3 +544,25 @@ layout-lp-pictures:
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(LAYOUT_LP_RESULTS)/6_final.def \
 	  LAYOUT_PICTURE=$(LAYOUT_WORK)/layout_lp_routed.png LAYOUT_PICTURE_VIEW=routing openroad -no_init -exit flow/picture.tcl
 	convert $(LAYOUT_WORK)/layout_lp_routed.png -resize 800x -colors 64 $(LP_RUNS)/layout_routed.png
+
+# CLOCK ARRIVALS
+# Each SRAM clock pin against the registers' mean arrival, at SS, TT and FF on
+# sign-off's extraction of one layout, for the low-power part's gates against
+# layout r10.
+ARRIVALS_DB ?= $(LAYOUT_RESULTS)/6_final.odb
+ARRIVALS_PARASITICS ?= build/signoff/views/parasitics
+ARRIVALS_OUT ?= $(LAYOUT_WORK)/arrivals/$(LAYOUT_VARIANT)
+
+.PHONY: layout-clock-arrivals
+
+layout-clock-arrivals:
+	mkdir -p $(ARRIVALS_OUT) $(LAYOUT_LOGS)
+	for view in $(LAYOUT_VIEW_CORNERS); do \
+	  IFS=: read corner extraction name <<< "$$view"; \
+	  $(LAYOUT_ORFS) run CORNERS=$$corner RUN_SCRIPT=flow/clock_arrivals.tcl RUN_LOG_NAME_STEM=arrivals_$$name \
+	    STA_DB=$(abspath $(ARRIVALS_DB)) STA_SDC=$(abspath constraints/func.sdc) \
+	    STA_SPEF=$(abspath $(ARRIVALS_PARASITICS))/$$extraction.spef ARRIVALS_OUT=$(abspath $(ARRIVALS_OUT))/$$name.tsv \
+	    > /dev/null || exit 1; \
+	  grep 'FLW-0971' $(LAYOUT_LOGS)/arrivals_$$name.log; \
+	done
+	python3 scripts/clock_arrivals.py $(ARRIVALS_OUT)

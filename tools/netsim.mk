@@ -10,9 +10,10 @@ NETSIM_TIMEOUT_S ?= 3600
 NETSIM_THREADS ?= 1
 # Release 1.3's speed grade (variant fast) has release 1.2's function, and
 # the three-lane derivative (variant lanes3) its own copy.
-NETSIM_SOURCE = $(if $(filter lanes3,$(LAYOUT_VARIANT)),$(LANES3_SOURCE)/,$(if $(filter metal fast,$(LAYOUT_VARIANT)),$(METAL_SOURCE)/,$(if $(filter eco,$(LAYOUT_VARIANT)),$(ECO_SOURCE)/,)))
+# The low-power part (variant lp) runs release 1.2's netlist bench on its own copy.
+NETSIM_SOURCE = $(if $(filter lanes3,$(LAYOUT_VARIANT)),$(LANES3_SOURCE)/,$(if $(filter lp,$(LAYOUT_VARIANT)),$(LP_SOURCE)/,$(if $(filter metal fast,$(LAYOUT_VARIANT)),$(METAL_SOURCE)/,$(if $(filter eco,$(LAYOUT_VARIANT)),$(ECO_SOURCE)/,))))
 NETSIM_TB ?= $(NETSIM_SOURCE)tests/netsim/netsim_tb.sv
-NETSIM_SYNTH ?= $(if $(filter lanes3,$(LAYOUT_VARIANT)),$(SYNTH_LANES3_NETLIST),$(if $(filter fast,$(LAYOUT_VARIANT)),$(SYNTH_FAST_NETLIST),$(if $(filter metal,$(LAYOUT_VARIANT)),$(SYNTH_METAL_NETLIST),$(if $(filter eco,$(LAYOUT_VARIANT)),$(SYNTH_ECO_NETLIST),$(SYNTH_NETLIST)))))
+NETSIM_SYNTH ?= $(if $(filter lp,$(LAYOUT_VARIANT)),$(SYNTH_LP_NETLIST),$(if $(filter lanes3,$(LAYOUT_VARIANT)),$(SYNTH_LANES3_NETLIST),$(if $(filter fast,$(LAYOUT_VARIANT)),$(SYNTH_FAST_NETLIST),$(if $(filter metal,$(LAYOUT_VARIANT)),$(SYNTH_METAL_NETLIST),$(if $(filter eco,$(LAYOUT_VARIANT)),$(SYNTH_ECO_NETLIST),$(SYNTH_NETLIST))))))
 
 # Pipe B's clamps that the target check expects: 1,219 at three lanes.
 CHECK_CLAMPS ?= $(if $(filter lanes3,$(LAYOUT_VARIANT)),1219,826)
