@@ -51,7 +51,7 @@ SIGNOFF_LP_CONFIG = signoff/smilax_bie_lp.toml
 
 include $(wildcard tools/*.mk)
 
-.PHONY: early bench function function-1.0 function-1.1 function-fast function-lanes3 function-lp eco-source metal-source fast-source lanes3-source lp-source lp-patch-bad signoff release-1.0 release-1.1 release-1.0-views release-1.1-views release-1.2-check release-1.3 release-1.3-check release-1.4-check lanes3-pass release-1.0-synth-check release-1.0-place-check signoff-checks signoff-checks-fast signoff-checks-lanes3 spare-groups spare-groups-bad metal-nets-bad ir-maps ir-maps-cases sta-classes-cases views-check views-check-bad pin-map pin-map-cases \
+.PHONY: early bench function function-1.0 function-1.1 function-fast function-lanes3 function-lp eco-source metal-source fast-source lanes3-source lp-source lp-patch-bad clock-gates-bad lp-scripts-bad signoff release-1.0 release-1.1 release-1.0-views release-1.1-views release-1.2-check release-1.3 release-1.3-check release-1.4-check lanes3-pass lp-pass release-1.0-synth-check release-1.0-place-check signoff-checks signoff-checks-fast signoff-checks-lanes3 signoff-checks-lp spare-groups spare-groups-bad metal-nets-bad ir-maps ir-maps-cases sta-classes-cases views-check views-check-bad pin-map pin-map-cases \
   layout-picture-labelled layout-lanes3-picture-labelled ci clean
 
 # SIGN-OFF
@@ -146,6 +146,26 @@ lp-patch-bad:
 	! python3 scripts/patch_scope.py tests/cases/lp_touches_bench.patch rtl/ > build/lp_cases/scope.log
 	grep -q 'FAIL tb/smilax_bie_tb.sv lies outside rtl/' build/lp_cases/scope.log
 
+# The gate report must fail on a gate whose enable follows an input port in the
+# same cycle, and must leave the case as it is.
+clock-gates-bad:
+	mkdir -p build/lp_cases
+	cp tests/cases/clock_gates_bad/netlist.json tests/cases/clock_gates_bad/netlist.v build/lp_cases/
+	! python3 scripts/clock_gates.py --rename build/lp_cases/netlist.json build/lp_cases/netlist.v \
+	  build/lp_cases/clock_gates.csv > build/lp_cases/clock_gates.log
+	grep -q 'FAIL clockgate\$$_1: enable follows input copy_ready valid in the same cycle' build/lp_cases/clock_gates.log
+	cmp build/lp_cases/netlist.v tests/cases/clock_gates_bad/netlist.v
+
+# The SRAM clock arrivals must fail on a folder without a corner's table, and
+# the hold-buffer count on a netlist without the ten SRAMs.
+lp-scripts-bad:
+	mkdir -p build/lp_cases/arrivals
+	rm -f build/lp_cases/arrivals/*.tsv
+	! python3 scripts/clock_arrivals.py build/lp_cases/arrivals > build/lp_cases/arrivals.log
+	grep -q '^FAIL .*ss.tsv' build/lp_cases/arrivals.log
+	! python3 scripts/sram_hold_padding.py tests/cases/clock_gates_bad/netlist.v > build/lp_cases/hold_padding.log
+	grep -q '^FAIL 0 SRAMs found, not 10' build/lp_cases/hold_padding.log
+
 # The low-power part's bench with its coverage and mutants.
 function-lp: $(LP_SOURCE)/design.json
 	signoff run $(SIGNOFF_LP_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function_lp
@@ -179,6 +199,7 @@ signoff:
 	$(MAKE) layout-views layout-picture-routed layout-picture-labelled
 	$(MAKE) release-1.3
 	$(MAKE) lanes3-pass
+	$(MAKE) lp-pass
 	$(MAKE) signoff-checks
 
 # RELEASE 1.3
@@ -210,6 +231,22 @@ lanes3-pass:
 	$(MAKE) layout-lanes3-pictures layout-lanes3-picture-labelled
 	signoff run $(SIGNOFF_LANES3_CONFIG) --only parasitics --out build/signoff/views_lanes3
 	$(MAKE) layout-lanes3-views LAYOUT_THREADS=8
+
+# RELEASE 1.5
+# The low-power part from its synthesis: placed and judged, tree and global
+# route judged, routed to GDS, repaired on sign-off's parasitics, its pictures,
+# and its views on sign-off's parasitics of the result, all in variant lp on
+# eight threads.
+lp-pass:
+	$(MAKE) synth-lp
+	$(MAKE) layout-lp-place LAYOUT_THREADS=8
+	$(MAKE) layout-lp-grt LAYOUT_THREADS=8
+	$(MAKE) layout-lp-route LAYOUT_THREADS=8
+	signoff run $(SIGNOFF_LP_CONFIG) --only parasitics --out $(dir $(LP_ECO_PARASITICS))
+	$(MAKE) layout-lp-eco LAYOUT_THREADS=8
+	$(MAKE) layout-lp-pictures
+	signoff run $(SIGNOFF_LP_CONFIG) --only parasitics --out $(dir $(LP_VIEW_PARASITICS))
+	$(MAKE) layout-lp-views LAYOUT_THREADS=8
 
 # RELEASE 1.0
 # Release 1.0's layout (run r8) from the frozen RTL: placed, routed and repaired
@@ -287,6 +324,8 @@ signoff-checks:
 	  echo $$? > $(OWN_RUNS)/fast.status; } & \
 	{ $(MAKE) -k netsim check-targets spare-groups $(LANES3_CHECKS) > $(OWN_RUNS)/lanes3.log 2>&1; \
 	  echo $$? > $(OWN_RUNS)/lanes3.status; } & \
+	{ $(MAKE) -k netsim check-targets spare-groups $(LP_CHECKS) > $(OWN_RUNS)/lp.log 2>&1; \
+	  echo $$? > $(OWN_RUNS)/lp.status; } & \
 	signoff run $(SIGNOFF_METAL_CONFIG) $(SIGNOFF_RECORD) || status=1; \
 	$(MAKE) ir-maps || status=1; \
 	cp runs/ir_VDD.png runs/ir_VDD_SW.png runs/ir_VSS.png $(LAYOUT_VIEWS)/ || status=1; \
@@ -296,8 +335,11 @@ signoff-checks:
 	signoff run $(SIGNOFF_LANES3_CONFIG) $(SIGNOFF_RECORD) || status=1; \
 	$(MAKE) ir-maps $(LANES3_CHECKS) || status=1; \
 	cp runs/lanes3/ir_VDD.png runs/lanes3/ir_VDD_SW.png runs/lanes3/ir_VSS.png build/views_lanes3/ || status=1; \
+	signoff run $(SIGNOFF_LP_CONFIG) $(SIGNOFF_RECORD) || status=1; \
+	$(MAKE) ir-maps power-report $(LP_CHECKS) CONFIG=$(SIGNOFF_LP_CONFIG) || status=1; \
+	cp $(LP_RUNS)/ir_VDD.png $(LP_RUNS)/ir_VDD_SW.png $(LP_RUNS)/ir_VSS.png $(LP_VIEWS)/ || status=1; \
 	wait; \
-	for part in metal fast lanes3; do \
+	for part in metal fast lanes3 lp; do \
 	  echo "=== own runs of $$part"; tail -n 60 $(OWN_RUNS)/$$part.log; \
 	  [ "$$(cat $(OWN_RUNS)/$$part.status 2> /dev/null)" = 0 ] || { echo "own runs of $$part FAILED"; status=1; }; \
 	done; \
@@ -308,6 +350,19 @@ signoff-checks-fast:
 	signoff run $(SIGNOFF_FAST_CONFIG) $(SIGNOFF_RECORD) || status=1; \
 	$(MAKE) -k netsim check-targets ir-maps spare-groups $(FAST_CHECKS) || status=1; \
 	cp $(FAST_RUNS)/ir_VDD.png $(FAST_RUNS)/ir_VDD_SW.png $(FAST_RUNS)/ir_VSS.png $(FAST_VIEWS)/ || status=1; \
+	exit $$status
+
+# The low-power part's whole sign-off, its netlist runs, the scan shift of every
+# chain with every gate open, the target check, the drop maps, the spare
+# groups and the power by class and unit.
+LP_CHECKS = LAYOUT_VARIANT=lp NETSIM_WORK=build/netsim_lp IR_FOLDER=build/signoff/smilax_bie_lp/ir \
+  IR_MAPS=$(LP_RUNS) SPARE_GROUPS_TABLE=$(LP_RUNS)/spare_groups.csv
+
+signoff-checks-lp:
+	status=0; \
+	signoff run $(SIGNOFF_LP_CONFIG) $(SIGNOFF_RECORD) || status=1; \
+	$(MAKE) -k netsim check-targets ir-maps spare-groups power-report $(LP_CHECKS) CONFIG=$(SIGNOFF_LP_CONFIG) || status=1; \
+	cp $(LP_RUNS)/ir_VDD.png $(LP_RUNS)/ir_VDD_SW.png $(LP_RUNS)/ir_VSS.png $(LP_VIEWS)/ || status=1; \
 	exit $$status
 
 # The three-lane derivative's whole sign-off, its netlist runs, the scan shift
@@ -504,6 +559,54 @@ power-report-bad:
 	python3 scripts/power_report.py tests/cases/power_report_bad/bad.toml --signoff-dir tests/cases/power_report_bad/mismatch \
 	  --out $(POWER_CASES)/mismatch > $(POWER_CASES)/mismatch.log; test $$? -eq 1
 	grep -q '^FAIL total 5.3620 mW differs from power_mw 5.5620 mW' $(POWER_CASES)/mismatch.log
+
+# CLOCK-GATING ACTIVITY
+# Release 1.2's workload run, with the plusargs that sign-off's power run takes,
+# dumps its design into an FST waveform, and the load rate of every register
+# group and SRAM enable is read from it. Verilator's own optimizations stay off
+# (-O0), because with tracing on they stop on an internal error in the bench's
+# clock forks. The build takes about eight minutes on four threads.
+ACTIVITY_WORK = /var/cache/smilax/activity
+ACTIVITY_BENCH = $(ACTIVITY_WORK)/obj/Vsmilax_bie_activity_tb
+ACTIVITY_DUMP = $(ACTIVITY_WORK)/workload.fst
+ACTIVITY_CASES = build/load_rates_cases
+design_value = $$(python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); print($(2))' $(1))
+ACTIVITY_SOURCES = " ".join(design["files"] + design["bench"]["files"])
+
+.PHONY: load-rates load-rates-bad
+
+$(ACTIVITY_BENCH): $(METAL_SOURCE)/design.json tests/activity/activity_tb.sv tests/activity/activity.vlt
+	mkdir -p $(ACTIVITY_WORK)
+	verilator --binary -O0 --x-initial unique --x-assign unique -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+	  --trace-fst --top-module smilax_bie_activity_tb -j 4 -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" -Mdir $(ACTIVITY_WORK)/obj \
+	  tests/activity/activity.vlt macros/*.sv \
+	  $(call design_value,$<,$(ACTIVITY_SOURCES)) \
+	  tests/activity/activity_tb.sv > $(ACTIVITY_WORK)/build.log 2>&1 || { tail -40 $(ACTIVITY_WORK)/build.log; exit 1; }
+
+load-rates: $(ACTIVITY_BENCH)
+	python3 -c 'import pywellen' 2> /dev/null || python3 -m pip install --quiet pywellen
+	$(ACTIVITY_BENCH) +test=workload +verilator+seed+1 \
+	  +period_ns=$(call design_value,$(METAL_SOURCE)/design.json,design["clocks"][0]["period_ns"]) \
+	  +dump=$(ACTIVITY_DUMP) > $(ACTIVITY_WORK)/workload.log 2>&1
+	grep -q '^BENCH PASS' $(ACTIVITY_WORK)/workload.log
+	python3 scripts/load_rates.py $(ACTIVITY_DUMP) tests/activity/register_groups.tsv runs/register_groups.csv \
+	  --run "$(ACTIVITY_DUMP), the workload run (+test=workload +verilator+seed+1) of release 1.2's RTL in $(METAL_SOURCE) at commit $$(git rev-parse --short HEAD)"
+
+# A group list naming a signal that is not in the dump must fail, and so must
+# one whose enable misses a change. The small case itself passes.
+load-rates-bad:
+	python3 -c 'import pywellen' 2> /dev/null || python3 -m pip install --quiet pywellen
+	mkdir -p $(ACTIVITY_CASES)
+	python3 scripts/load_rates.py tests/cases/load_rates_small.vcd tests/cases/load_rates_small.tsv \
+	  $(ACTIVITY_CASES)/small.csv --no-sram > $(ACTIVITY_CASES)/small.log
+	python3 scripts/load_rates.py tests/cases/load_rates_small.vcd tests/cases/load_rates_missing_signal.tsv \
+	  $(ACTIVITY_CASES)/missing.csv --no-sram > $(ACTIVITY_CASES)/missing.log; test $$? -eq 1
+	grep -qF 'FAIL tests/cases/load_rates_missing_signal.tsv line 2 (u_regs): enable names u_regs.cmd_start, which is not in the dump' \
+	  $(ACTIVITY_CASES)/missing.log
+	python3 scripts/load_rates.py tests/cases/load_rates_small.vcd tests/cases/load_rates_wrong_enable.tsv \
+	  $(ACTIVITY_CASES)/wrong.csv --no-sram > $(ACTIVITY_CASES)/wrong.log; test $$? -eq 1
+	grep -qF 'FAIL tests/cases/load_rates_wrong_enable.tsv line 2 (u_regs): pipe command changes at 2 edges where its enable is low' \
+	  $(ACTIVITY_CASES)/wrong.log
 
 # CONTINUOUS INTEGRATION
 ci:

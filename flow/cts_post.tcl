@@ -87,6 +87,13 @@ foreach {pin root} $::sram_clocks {
   incr index
 }
 
+# PIPE-B BRANCHES
+# The repair below sees pipe B's clock buffers where they will stay.
+if {[info exists ::env(FLOW_CLOCK_GATES)] && $::env(FLOW_CLOCK_GATES) eq "1"} {
+  source [file join [file dirname [info script]] clock_gates.tcl]
+  pipe_b_clock_buffers
+}
+
 # CONSTRAINTS WITH THE TREE
 # Port budgets now count from the registers' mean clock arrival. The placed
 # constraints held the test pins and the clamp register, which the repair

@@ -60,6 +60,21 @@ smilax_bie_lanes3,setup_slack_ns,0.026758
 smilax_bie_lanes3,synth_cells,62728
 smilax_bie_lanes3,timed_endpoints,169269
 smilax_bie_lanes3,wire_length_um,1.1577e+06
+smilax_bie_lp,bench_copies_per_kcycle,4000
+smilax_bie_lp,bench_first_copy_cycles,7
+smilax_bie_lp,cell_area_um2,7187.56
+smilax_bie_lp,core_area_um2,52469.5
+smilax_bie_lp,die_area_um2,53472.2
+smilax_bie_lp,excepted_endpoints,972
+smilax_bie_lp,exceptions,17
+smilax_bie_lp,hold_slack_ns,0.009287
+smilax_bie_lp,max_delays_ns,13.34
+smilax_bie_lp,period_ns,0.84
+smilax_bie_lp,power_mw,96.2741
+smilax_bie_lp,setup_slack_ns,0.023891
+smilax_bie_lp,synth_cells,27780
+smilax_bie_lp,timed_endpoints,113283
+smilax_bie_lp,wire_length_um,781519
 smilax_bie_metal,bench_copies_per_kcycle,4000
 smilax_bie_metal,bench_first_copy_cycles,7
 smilax_bie_metal,cell_area_um2,7597.84

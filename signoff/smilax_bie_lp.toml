@@ -95,3 +95,21 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_*_in", "scan_*_out", "scan_en", "test_mode"]
 stage = "layout"
 reason = "the scan chains are stitched in the layout, and the RTL ties the scan outputs low"
+
+# HAND-OFF VIEWS
+# The low-power part's own views, beside release 1.2's in views/.
+[[rebuilt]]
+committed = "views/lp/smilax_bie.lef"
+built = "build/views_lp/smilax_bie.lef"
+
+[[rebuilt]]
+committed = "views/lp/smilax_bie_ss.lib"
+built = "build/views_lp/smilax_bie_ss.lib"
+
+[[rebuilt]]
+committed = "views/lp/smilax_bie_tt.lib"
+built = "build/views_lp/smilax_bie_tt.lib"
+
+[[rebuilt]]
+committed = "views/lp/smilax_bie_ff.lib"
+built = "build/views_lp/smilax_bie_ff.lib"
