@@ -51,7 +51,7 @@ SIGNOFF_LP_CONFIG = signoff/smilax_bie_lp.toml
 
 include $(wildcard tools/*.mk)
 
-.PHONY: early bench function function-1.0 function-1.1 function-fast function-lanes3 function-lp eco-source metal-source fast-source lanes3-source lp-source lp-patch-bad clock-gates-bad lp-scripts-bad signoff release-1.0 release-1.1 release-1.0-views release-1.1-views release-1.2-check release-1.3 release-1.3-check release-1.4-check lanes3-pass lp-pass release-1.0-synth-check release-1.0-place-check signoff-checks signoff-checks-fast signoff-checks-lanes3 signoff-checks-lp spare-groups spare-groups-bad metal-nets-bad ir-maps ir-maps-cases sta-classes-cases views-check views-check-bad pin-map pin-map-cases \
+.PHONY: early bench function function-1.0 function-1.1 function-fast function-lanes3 function-lp eco-source metal-source fast-source lanes3-source lp-source lp-patch-bad clock-gates-bad lp-scripts-bad signoff release-1.0 release-1.1 release-1.0-views release-1.1-views release-1.2-check release-1.3 release-1.3-check release-1.4-check release-1.5-check lanes3-pass lp-pass release-1.0-synth-check release-1.0-place-check signoff-checks signoff-checks-fast signoff-checks-lanes3 signoff-checks-lp spare-groups spare-groups-bad metal-nets-bad ir-maps ir-maps-cases sta-classes-cases views-check views-check-bad pin-map pin-map-cases \
   layout-picture-labelled layout-lanes3-picture-labelled ci clean
 
 # SIGN-OFF
@@ -280,6 +280,10 @@ release-1.3-check:
 # Release 1.4's layout (run r21, the three-lane derivative) against the signed-off one.
 release-1.4-check:
 	cd $(LAYOUT_LANES3_RESULTS) && sha256sum -c $(CURDIR)/release/1.4/layout.sha256
+
+# Release 1.5's layout (the low-power part) against the signed-off one.
+release-1.5-check:
+	cd $(LAYOUT_LP_RESULTS) && sha256sum -c $(CURDIR)/release/1.5/layout.sha256
 
 # Each release's hand-off views, rebuilt from its own layout, and its own
 # configuration's check of the committed ones. Release 1.0's abstract leaves M1
