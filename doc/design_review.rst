@@ -14,8 +14,9 @@ R30 lists the risks of release 1.3's 1.25 GHz speed grade. R31 and R32 were
 found in the review of release 1.3, R33 to R36 in the review of the three-lane
 derivative's plan, and R37 lists the derivative's own risks. R38 and R39 were
 found by the derivative's bench, R40 by its equivalence proof and R41 by its
-layout on the frozen outline (run r21). Bench runs are named by their
-``+test`` argument.
+layout on the frozen outline (run r21). R42 to R44 were found in the review of
+the low-power part's plan (its L1 to L3), and R45 by the low-power part's
+first layout (run r22). Bench runs are named by their ``+test`` argument.
 
 .. list-table::
    :header-rows: 1
@@ -460,7 +461,13 @@ layout on the frozen outline (run r21). Bench runs are named by their
        would take the x out of the reference, but it changes frozen RTL and
        was not made.
      - CI step ``make equivalence-lanes3`` (proved in about 10 s); the same
-       job finds a swapped gate input on the walker's SRAM address
+       job finds a swapped gate input on the walker's SRAM address. The
+       bound itself is checked in CI by the walker's queue bench
+       (``make walker-lanes3-bench``): both pointers below five and the count
+       at most five in every cycle, with the queue full 49 times in 12,937
+       cycles of long lists behind stalled lanes. The same bench stops on a
+       walker whose write pointer does not wrap
+       (``make walker-lanes3-bench-bad``)
    * - R41
      - On the frozen outline the copy pins move to other tracks, and the
        detailed route left one corner-spacing fault on M4 between the wire of
@@ -470,3 +477,48 @@ layout on the frozen outline (run r21). Bench runs are named by their
        detailed route's violations, with its own nets.
      - run r21 (``7_eco_drc.rpt`` empty) and sign-off's ``routing`` and
        ``drc`` checks on r21
+   * - R42
+     - The released tree script takes each SRAM clock pin off before the tree
+       and hangs it on a copy of the leaf buffer found by following the pin's
+       net to registers. With a gate in the wrapper that net reaches no
+       register, and the smallest gate gives about 203 ps of slew at TT into
+       the macro's 25 fF pin, over the 60 ps bar. The macro clock comes later,
+       which costs hold on the 1,400 SRAM inputs and setup on SRAM-launched
+       paths.
+     - serious
+     - The gate's clock pin is taken off and hung on the parent net of the
+       nearest leaf, and the gate is sized to ICGx8DC. The plan gives the
+       macro arrivals at SS, TT and FF against r10 and the hold buffers on the
+       SRAM inputs (144 against 46).
+     - ``make layout-clock-arrivals`` and ``scripts/sram_hold_padding.py`` on
+       run r23; sign-off's ``slack`` and ``clocks`` (slew) on r23
+   * - R43
+     - A lane's output read pointer loads under ``pop``, which follows
+       ``copy_*_ready``. A gate would save little and move the issue
+       decision's endpoint onto the gate's enable with a larger setup and an
+       earlier clock. The descriptor link register (``desc_*_valid``) and the
+       AHB address phase (``hready``) are the same case.
+     - serious
+     - The three groups are excluded by name. The gate report fails on any
+       inferred gate whose enable reaches an input port through logic alone.
+     - the gate report of ``make synth-lp`` and its bad case ``make
+       clock-gates-bad``; sign-off's ``slack`` on run r23 (the issue class
+       ``copy_*_ready`` to the lanes)
+   * - R44
+     - ``ICG*`` stands in the don't-use lists of synthesis and of the flow,
+       so no gate can be inferred and the part would land near 121.8 mW.
+     - serious
+     - The gate cells are freed for the low-power part alone
+       (``FLOW_CLOCK_GATES``, and the synthesis setting of ``make
+       synth-lp``). The releases keep their lists and their layouts.
+     - the gate table of ``make synth-lp`` (174 register gates, 8,626
+       flops) and the power by class of run r23; ``make
+       release-1.0-synth-check`` and the release checksums
+   * - R45
+     - The tree builder places buffers that join no group outside the pipe-B
+       fence. On run r22, 68 leaf buffers that drive pipe-B gates alone stood
+       on the strips around the fence on VDD, and one dropped 4.5% of VDD.
+     - serious
+     - After the tree, each clock buffer whose loads all lie in pipe B joins
+       pipe B at the middle of its loads before legalization.
+     - sign-off's ``ir`` on run r23

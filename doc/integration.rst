@@ -746,3 +746,91 @@ each corner, the SDC of each mode, the GDS, the UPF and the scan chain lists.
 Sign-off of the derivative proves the committed abstract and timing views
 equal to the ones each build makes. The rule for timing a mode with pipe B off
 on the ``func`` views holds as for release 1.2.
+
+Low-power part
+--------------
+
+Release 1.5's low-power part takes release 1.2's slot for line cards whose
+package power limits how many engines they run. It has release 1.2's
+function, registers and bus map, and the same ports, pins, pin order,
+outline, bumps, M7 bands, supply pins, clocks, modes, port budgets and scan
+ports, which sign-off's ``[frozen]`` check of ``signoff/smilax_bie_lp.toml``
+holds against r10. The pin, bump and port-budget tables above hold for it,
+and the chip integrates it as it integrates release 1.2. Its figures come
+from layout r26 and its whole sign-off in the working build at commit
+17134f8 (``runs/layout_r26.rst``).
+
+The part saves power by clock gating. Each SRAM is clocked only in cycles
+that read or write it, and 174 gates stop the clock of 8,626 of the 11,283
+flip-flops while their registers hold. Nothing else changes for the chip,
+and software sees no difference.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.2 (r10)
+     - low-power part (r26)
+   * - power at TT on the workload
+     - 131.4 mW
+     - 96.3 mW
+   * - of it in the SRAMs (specification's figure, clock pins, other pins)
+     - 101.8 mW
+     - 80.0 mW
+   * - clock tree and gates
+     - 7.8 mW
+     - 5.3 mW
+   * - setup at SS, hold at FF
+     - +13.2 ps, +8.0 ps
+     - +23.9 ps, +10.1 ps
+   * - port registers from the mean clock arrival
+     - 14.5 ps
+     - 38.5 ps (bar 42 ps)
+   * - register clock latency at SS, mean
+     - 402 ps
+     - 553 ps
+   * - static drop at 1.25 times peak, worst rail
+     - 1.52% (VDD)
+     - 2.11% (VDD_SW)
+
+The port budgets count from the registers' mean clock arrival, so the later
+tree of the low-power part is no concern of a top level that times the block
+from its views. A top level that balances its own tree to the block's clock
+pin must take the later latency from the low-power part's views, not from
+release 1.2's.
+
+Idle power was not measured. With no descriptor in flight every SRAM gate is
+shut and the gated registers hold, so the clock reaches only the ungated
+flip-flops (2,657, most of them the lane header stages, the descriptor link
+registers, the output read pointers and the walker's queue), their tree, and
+the gates themselves. The SRAMs' own figures of the specification, 68 mW,
+do not depend on the clock and stay.
+
+Test
+~~~~
+
+Every new gate takes ``scan_en`` on its test enable, so every gate is open
+while ``scan_en`` is high and a shift moves every chain as in release 1.2.
+In capture, with ``scan_en`` low, each gate is opened by its functional
+enable, latched while the clock is low, so a capture cycle loads a gated
+register only where the loaded pattern opens its gate; ATPG must model the
+gates as the kit's integrated clock gates, with their enable and test enable
+pins. The SRAM gates behave the same way, so an SRAM is written or read in
+capture only where its wrapper's enable is set. Pipe B's power gate keeps
+``test_mode`` on its test enable. The chains are those of release 1.2's
+count, 12 always-on, 11 pipe-B and the AHB chain, of 484 to 486 flops and 113
+(layout r26), and their order is the part's own; the chain list of its views
+gives each chain's ports, length and inversions. Memory test runs as in
+release 1.2, with the gates opened by the wrappers' enables.
+
+Views of the low-power part
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Its abstract and timing views are committed in ``views/lp/``. After
+``signoff run signoff/smilax_bie_lp.toml --only parasitics --out
+build/signoff/views_lp``, ``make layout-lp-views`` writes every view of the
+part's routed layout into ``build/views_lp``, with the file names of
+``build/views``: netlist with the scan chains, SPEF of each corner, SDC of
+each mode, GDS, UPF and the chain lists. Sign-off of the part proves the
+committed views equal to those each build makes. The rule for timing a mode
+with pipe B off on the ``func`` views holds as for release 1.2.

@@ -1094,3 +1094,339 @@ front of the register for the handle bits. By our own timer those bits kept
 to +26.8 ps with 35 ps, at 69 resized cells and no new buffers. The releases
 keep a margin of 0, and their layouts do not move. The run record
 ``runs/layout_r21.rst`` gives the figures.
+
+Low-power part (release 1.5)
+----------------------------
+
+Line cards that run all eight engines at line rate are limited by package
+power, not by the clock. Release 1.5 is a low-power part with release 1.2's
+function, bench and slot: the same ports, pins, pin order and outline as
+layout r10, the same clocks, modes, chains and port budgets, and ``power_mw``
+at most 118.0 mW at TT on the workload, 10% under r10's 131.4 mW. Its
+configuration is ``signoff/smilax_bie_lp.toml`` (variant ``lp``), its RTL one
+patch, ``lp/lp.patch``, on release 1.2's copy (``make lp-source``), which may
+touch ``rtl/`` alone (``scripts/patch_scope.py``, with a bad patch in CI). The
+bench, model and design file are release 1.2's and stay locked.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's power table of r10 (``make power-report
+CONFIG=signoff/smilax_bie_metal.toml``, r10 rebuilt at commit 2941a0e and
+``signoff ... --only power``, 131.41 mW as recorded) splits by cell class as
+below. The SRAM clock pin costs 1.345 pJ an edge on both edges whether the
+macro is read or not, and a flip-flop's internal power is nearly all on its
+clock pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - r10 (mW)
+     - lever
+   * - SRAM figures of the specification
+     - 68.00
+     - none, fixed per macro
+   * - SRAM clock pins
+     - 31.37
+     - SRAM clock gates
+   * - other SRAM pins, leakage
+     - 2.42
+     - none
+   * - flip-flops (11,329)
+     - 16.52
+     - register clock gates
+   * - clock buffers (568)
+     - 7.84
+     - fewer sinks on the free tree
+   * - data buffers and logic
+     - 5.18
+     - fewer enable multiplexers
+   * - leakage of the logic
+     - 0.08
+     - none
+
+Register groups and load rates
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We measured how often each register group loads on the workload run that
+sign-off's power check takes (``make load-rates``: release 1.2's RTL and
+locked bench under ``+test=workload``, 11,870 core clock edges after reset,
+19,556 copies). The script evaluates every group's enable as the RTL writes
+it from the waveform, and fails where a register changes while its enable is
+low. ``runs/register_groups.csv`` lists all 239 groups of both pipes. The
+largest, per group summed over both pipes and lanes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - group
+     - bits
+     - enable
+     - load rate
+     - gated
+   * - lanes
+     - output slots 0 to 2
+     - 3 x 1,460
+     - ``stage_valid && output_write[k]``
+     - 0.14
+     - yes
+   * - lanes
+     - entry slots 0 to 3
+     - 4 x 500
+     - ``entry_valid && entry_write == k``
+     - 0.11
+     - yes
+   * - lanes
+     - header stage
+     - 468
+     - none
+     - 1.0
+     - no, loads every cycle
+   * - lanes
+     - output read pointer copies
+     - 144
+     - ``pop``
+     - 0.42
+     - no, ``copy_*_ready`` in the same cycle (L2)
+   * - table ports
+     - read buffer, command, response
+     - 512, 96, 64
+     - table state
+     - under 0.01
+     - yes
+   * - counters
+     - snapshots, counter halves
+     - 576, 576
+     - ``snapshot_*``, ``events[i]``, carries
+     - 0 to 0.40
+     - yes
+   * - walker
+     - packet queue
+     - 808
+     - ``push`` and the write pointer
+     - 0.0
+     - no, the enable is late (see below)
+   * - walker
+     - word packet, word hold
+     - 154, 128
+     - ``start``, ``word_arrives``
+     - 0.21
+     - pipe B's word hold only, the other enables are late
+   * - BIFT
+     - word hold
+     - 64
+     - ``word_arrives``
+     - 0.21
+     - yes
+   * - descriptor stage
+     - link register
+     - 148
+     - ``accept``
+     - 0.24
+     - no, ``desc_*_valid`` in the same cycle (L2)
+   * - flow lookup
+     - flow register
+     - 202
+     - ``in_valid``, ``entry_valid``
+     - 0.24
+     - yes
+   * - AHB slave
+     - address phase
+     - 23
+     - ``hready``
+     - 0.55
+     - no, ``hready`` in the same cycle (L2)
+   * - bridge
+     - hold, command and read registers
+     - 135
+     - transfer states
+     - under 0.07
+     - yes
+   * - registers
+     - table staging word, tags
+     - 278
+     - ``stage_write``
+     - under 0.02
+     - no, their enables lie on the crossing's exceptions
+
+No group with an enable loads in nearly every cycle under the workload, so
+L2's second rule excludes nothing. The three groups whose enable follows an
+input port in the same cycle are excluded by name in the synthesis settings
+(``SYNTH_LP_GATE_EXCLUDE``), and the gate report fails on any inferred gate
+whose enable reaches an input port through logic alone, the static mode pins
+aside (``scripts/clock_gates.py``, bad case ``make clock-gates-bad``).
+Synthesis leaves a group without a gate where its enable is late or lies on
+a timing exception (1,276 bits in its report: the walker's packet queue, word
+packet and pipe A's word hold, the staging word and configuration of
+``u_regs`` behind the crossing's exceptions, and the BIST engines' state).
+
+The SRAM wrappers' enables were high in 20% to 24% of the cycles for the
+flow, set-list and BIFT tables and 40% to 44% for the bitmap banks (pipe B's
+rates over its own clock). From these rates we expected, before any layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - measure
+     - expected saving (mW)
+     - how
+   * - SRAM clock gates
+     - 21.9
+     - each macro's 3.07 to 3.20 mW times its idle share
+   * - register gates
+     - 10 to 12
+     - 16.5 mW times the 9,123 of 11,284 flop clocks a cycle that gates
+       can stop, less the ungated late groups
+   * - gates' own power and their trees
+     - -1 to -2
+     - 184 gates at about 2.5 uW, and a buffer behind the larger ones
+   * - sum
+     - about 30
+     - 131.4 mW to about 100 mW, 18 mW under the goal
+
+The architecture's estimate of 9 mW for the SRAM gates assumed banks read in
+nearly every cycle. The workload run also holds the table writes before the
+traffic and the drain after it, so the measured rates are lower. At a
+sustained line rate the banks would be read in every cycle and the tables in
+every second one, and the SRAM gates would save about 9.5 mW. We have not
+run such a workload, and the goal is judged on the bench's own run.
+
+RTL and synthesis
+~~~~~~~~~~~~~~~~~
+
+Each SRAM wrapper holds a clock gate, ``bie_clock_gate`` (the kit's
+integrated gate), opened by the wrapper's ``enable`` and held open by
+``scan_en``. The macro keeps its name ``u_ram`` and its ``ce_in`` on the
+enable. ``scan_en`` reaches the wrappers through new ports of the pipe and
+of the flow, walker, BIFT and lane units. Nothing else in the RTL changes.
+
+Synthesis (``make synth-lp``) frees the gate cells for this part alone and
+infers a gate for every enable of at least 8 bits, up to 64 bits a gate. It
+gives 174 register gates and the 10 SRAM gates, with 8,626 of 11,283 flops
+behind a new gate, and 27,790 cells against release 1.2's 38,879, since the
+enable multiplexers go. The gates that synthesis infers carry flat names,
+and ``scripts/clock_gates.py`` names each after the unit of its flops
+(``u_pipe_b.g_lane[0].u_lane.clock_gate_123``), so that layout finds each
+gate's domain by name; it writes the gate table by unit into
+``build/synth_lp/clock_gates.txt``. Synthesis ties the test enable of its
+own gates low. The floorplan stage connects each one to ``scan_en``
+(``flow/clock_gates.tcl``), so every gate is open in shift, and scan capture
+exercises the enables. Pipe B's power gate keeps ``test_mode``. The
+synthesized netlist is proved equal to the RTL with the gates' hints in CI
+(``make equivalence-lp``, about 40 s).
+
+Clock tree
+~~~~~~~~~~
+
+The released tree script takes every SRAM clock pin off its net before the
+tree and hangs it on a copy of the nearest leaf buffer afterwards. With the
+gate in the wrapper the macro's net reaches no register, so the script now
+takes the gate's clock pin off instead (L1). The gate is sized to
+ICGx8DC, whose output reaches the macro's 25 fF pin in about 36 ps of slew
+at TT, where the smallest gate gave 203 ps. Once the tree stands, the gate
+hangs on the parent net of the nearest leaf buffer, in place of the leaf
+copy, so the macro is clocked after its registers' parent by the gate's
+delay rather than a leaf buffer's. The architecture expected a macro clock 20
+to 35 ps later at FF and 40 to 80 ps at SS, and two to four more hold buffers
+on each of the 1,400 SRAM inputs.
+
+On run r26 (``make layout-clock-arrivals`` on sign-off's extraction) the
+whole tree is later than r10's, because the tree builder balances the gated
+branches against the free ones: the registers' mean arrival is 552.8, 396.6
+and 306.6 ps at SS, TT and FF, against 401.8, 287.0 and 221.0 ps on r10. Each
+macro's clock comes 36 to 183 ps later than on r10 at SS and 16 to 120 ps
+later at FF, but it stands near its registers: from 89 ps early to 55 ps late
+against their mean at SS (9.9 ps late on average) and from 55 ps early to 36
+ps late at FF (7.8 ps), where r10 had the macros 0 to 25 ps late. The early
+one is pipe A's lane-0 bank, whose gate found its leaf on an upper branch.
+The flow's hold repair put 113 buffers in front of the 1,400 SRAM inputs
+(``scripts/sram_hold_padding.py``), against 46 on r10, so no padding beyond
+the flow's own 10 ps hold margin was needed, and hold at FF closed at +10.1
+ps.
+
+Closure of the low-power part
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The part is laid out afresh in variant ``lp`` (``make lp-pass``) on release
+1.0's floorplan, grid, pins, fence, clamp column, bumps and M7 bands, in r10's
+outline, with release 1.1's 48 spare groups placed by the flow as release 1.3
+places them. The gate cells are freed in the flow for this variant alone.
+Five runs were made (``runs/layout_r26.rst``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - result
+   * - r22
+     - first pass
+     - placed +39.7 ps, global route -6.9 ps, sign-off setup +2.4 ps and hold
+       +10.0 ps, 96.37 mW; 68 pipe-B leaf buffers on VDD outside the fence,
+       4.5% drop on VDD
+   * - r23
+     - leaf buffers with pipe-B loads alone join pipe B at the middle of
+       their loads, after the repair
+     - setup -0.35 ps (``desc_b_valid``), 2.7% drop at a buffer one level up
+   * - r24
+     - every level so, and a repair margin of 20 ps
+     - global route -73.8 ps: pipe B's tree 74 ps shorter against the port
+       budgets; stopped
+   * - r25
+     - the buffers at the nearest point inside the fence, after the repair
+     - global route -42.4 ps; stopped
+   * - r26
+     - the same move ahead of the tree stage's repair
+     - global route -22.9 ps, sign-off setup +23.9 ps, hold +9.3 ps, 1.68%
+       drop, 96.27 mW; SIGNOFF PASS
+
+Pipe B's branches stay near the fence edge where the tree builder put them,
+so its balance holds, and the repair sees them where they stay. The repair on
+sign-off's parasitics keeps 20 ps of setup for this part (r10 closed at +13.2
+ps), and closed the 9 ps of hold that the routed layout missed at SS.
+
+.. list-table:: Power at TT on the workload by class, sign-off's power table
+   :header-rows: 1
+
+   * - class
+     - r10 (mW)
+     - r26 (mW)
+   * - SRAM figures of the specification
+     - 68.00
+     - 68.00
+   * - SRAM clock pins
+     - 31.37
+     - 9.45
+   * - other SRAM pins, leakage
+     - 2.42
+     - 2.53
+   * - flip-flops
+     - 16.52
+     - 6.47
+   * - clock gates
+     - 0.00
+     - 0.34
+   * - clock buffers
+     - 7.84
+     - 5.00
+   * - data buffers
+     - 3.79
+     - 3.18
+   * - logic
+     - 1.39
+     - 1.20
+   * - leakage of the logic
+     - 0.08
+     - 0.10
+   * - total
+     - 131.41
+     - 96.27
+
+The SRAM gates saved 21.9 mW and the register gates 10.0 mW, as expected,
+and the clock tree 2.8 mW, since the gated flops hang on smaller subtrees.
+The part spends 26.7% less than r10, 21.7 mW under the goal. The port
+registers stand 38.5 ps from the mean arrival (bar 42 ps, r10 14.5 ps),
+because the tree builder balances the gated output slots against the free
+read-pointer copies coarsely.

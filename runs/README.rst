@@ -278,6 +278,61 @@ out) and the SRAMs, with its share of the core.
      - 0
      - 37,359 (52.1%)
      - ``layout_r21.rst``
+   * - r22
+     - 27,790
+     - 263.4 x 203.0
+     - low-power part's first pass, to GDS, repaired on sign-off's parasitics
+     - +2.4
+     - 0
+     - +10.0
+     - not kept
+     - 0
+     - about 27,230 (51.9%)
+     - ``layout_r26.rst``
+   * - r23
+     - 27,790
+     - 263.4 x 203.0
+     - r22 from the tree, pipe-B leaf buffers into the fence
+     - -0.35
+     - -0.35
+     - not judged
+     - not kept
+     - 0
+     - not judged
+     - ``layout_r26.rst``
+   * - r24
+     - 27,790
+     - 263.4 x 203.0
+     - r22 from the tree, every pipe-B level moved; stopped after the repair
+     - -73.8 (global route)
+     - not judged
+     - not judged
+     - not kept
+     - not judged
+     - not judged
+     - ``layout_r26.rst``
+   * - r25
+     - 27,790
+     - 263.4 x 203.0
+     - r22 from the tree, pipe-B buffers at the fence edge; stopped at global route
+     - -42.4 (global route)
+     - not judged
+     - not judged
+     - not kept
+     - not judged
+     - not judged
+     - ``layout_r26.rst``
+   * - r26
+     - 27,790
+     - 263.4 x 203.0
+     - the same ahead of the tree stage's repair, to GDS, repaired, signed off
+     - +23.9
+     - 0
+     - +9.3
+     - 2,589
+     - 0
+     - about 27,230 (51.9%)
+     - ``layout_r26.rst``
 
 ``layout_outline.rst`` derives the outline and describes the floorplan.
 Run r9 is no new layout but the functional ECO of release 1.1 on r8's routed
@@ -312,3 +367,8 @@ router's after the repair, and its area that of the target check.
 ``lanes3/layout_labelled.png`` shows its SRAMs, fence, clamp column and
 regions and pin groups, ``lanes3/spare_groups.csv`` its spare groups, and
 ``lanes3/ir_*.png`` its drop maps.
+Runs r22 to r26 are release 1.5's low-power part (variant ``lp``) in r10's
+outline: WNS and hold are sign-off's on the final layout where it was judged,
+else the flow's estimate at global route as marked, and area is the target check's utilization times the core. r23 to r26 share
+r22's placement; the overflow of r22 to r25 was not kept. ``lp/`` holds r26's pictures, drop maps, spare table and power by class
+and unit, beside r10's power by class.

@@ -3,8 +3,8 @@ Release 1.3
 
 Release 1.3 is layout r11, the 1.25 GHz speed grade of release 1.2
 (``layout_r11.rst``), beside release 1.2's standard part, layout r10. Both were
-built in a fresh clone, ``/work/fresh13``, with the lock beside it (review row
-R29) and an empty build folder.
+built in a fresh clone beside the lock (review row R29), with an empty build
+folder.
 
 The build
 ---------

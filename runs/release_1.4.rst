@@ -2,9 +2,9 @@ Release 1.4
 ===========
 
 Release 1.4 is the three-lane derivative, layout r21 (``layout_r21.rst``),
-beside releases 1.0 to 1.3, which do not move. It was built in a fresh clone,
-``/work/fresh14``, of commit bae0948 with the lock beside it and an empty build
-folder (review rows R29 and R32).
+beside releases 1.0 to 1.3, which do not move. It was built in a fresh clone
+of commit bae0948 beside the lock, with an empty build folder (review rows R29
+and R32).
 
 The build
 ---------

@@ -8,9 +8,94 @@ lanes, and each lane emits up to one copy per cycle of the 1.19 GHz core clock.
 Pipe B sits on a switched supply, so that line cards without the second port
 can remove it. The block is one flat level, `smilax_bie`, in ASAP7, with ten
 SRAMs and about 38,900 cells at synthesis. Release 1.4 adds a three-lane
-derivative, a block of its own with twelve SRAMs and 62,728 cells.
+derivative, a block of its own with twelve SRAMs and 62,728 cells, and release
+1.5 a low-power part with clock gates in release 1.2's slot.
 
 ![Layout r10: SRAMs, pipe-B fence on VDD_SW, clamp column and pin groups](runs/layout_labelled.png)
+
+## Release 1.5: the low-power part
+
+Release 1.5 is a low-power part for line cards whose package power limits how
+many engines they run: release 1.2's function, judged by release 1.2's locked
+bench, in release 1.2's slot (layout r10's ports, pins, pin order and
+outline), with its power at the workload cut by clock gating. Each SRAM wrapper
+holds a clock gate opened by its enable, and synthesis infers 174 register
+gates, so 8,626 of the 11,283 flip-flops stop while their registers hold.
+Every gate takes `scan_en` on its test enable. Releases 1.0 to 1.4 and their
+targets do not move.
+
+- configuration `signoff/smilax_bie_lp.toml`, variant `lp`, with release
+  1.2's limits and the goal `power_mw` at most 118.0; its RTL is one patch,
+  `lp/lp.patch`, on release 1.2's copy in `build/lp_source` (`make
+  lp-source`), which may touch `rtl/` alone (`scripts/patch_scope.py`);
+- the load rate of every register group on the workload run
+  (`make load-rates`, `runs/register_groups.csv`) and the power by class and
+  unit of any sign-off run (`make power-report CONFIG=...`), for r10 and for
+  the part (`runs/lp/power_*.csv`);
+- synthesis with the gate cells freed for this part alone, the groups whose
+  enable follows an input port in the same cycle excluded by name, and the
+  gate table by unit (`make synth-lp`); its netlist proved equal to the RTL
+  with the gates' hints in CI (`make equivalence-lp`);
+- the tree script takes each SRAM gate off the tree and hangs it on its
+  leaf's parent net, sized to drive the macro's pin, and brings pipe-B clock
+  branches into the fence (`flow/clock_gates.tcl`); `make lp-pass` builds
+  the part from synthesis to its views in `build/views_lp`, committed in
+  `views/lp/`;
+- Smilax-BIE plan, sections Low-power part and Closure of the low-power part;
+  integration notes, section Low-power part; review rows R42 to R45; run
+  record `runs/layout_r26.rst`.
+
+Targets of the low-power part: the whole sign-off of layout r26 in the working
+build at commit 17134f8 (`signoff run signoff/smilax_bie_lp.toml --record`,
+SIGNOFF PASS, 30 checks), beside r10's, and our own runs on r26.
+
+| target | limit | r10 (release 1.2) | r26 (low-power part) | run |
+|---|---|---|---|---|
+| power at TT on the workload | at most 118.0 mW | 131.4 mW | 96.27 mW | sign-off `power`, `goals` |
+| SRAM clock pins | | 31.37 mW | 9.45 mW | `make power-report` |
+| flip-flops | | 16.52 mW | 6.47 mW | `make power-report` |
+| clock buffers and gates | | 7.84 mW | 5.33 mW | `make power-report` |
+| core clock at SS, every mode | 840 ps | +13.2 ps | +23.9 ps | sign-off `slack` |
+| hold at SS, TT and FF | no violation | +25.0, +15.5, +8.0 ps | +9.3, +15.8, +10.1 ps | sign-off `slack` |
+| port registers near the mean clock arrival | 42 ps | 14.5 ps | 38.5 ps | sign-off `clocks` |
+| clock slew | 60 ps | 45.9 ps | 25.8 ps at TT | sign-off `clocks` |
+| ports, pins, pin order and outline of r10 | no change | | no change | sign-off `frozen` |
+| static drop at 1.25 times peak | 3% | 1.52% VDD | 1.11% VDD, 2.11% VDD_SW, 1.55% VSS | `make ir-maps` |
+| bench, coverage, mutants | 90%; 85% and 70% | | 4000 copies per 1000 cycles, 7 cycles; 99.74%, 99.71%; 30 of 30, 20 of 20 | sign-off `bench`, `coverage`, `mutants` |
+| synthesized cells | at most 100,000 | 38,879 | 27,780 | sign-off `size` |
+| netlist equal to the RTL | proved | | proved in CI (about 40 s) and by sign-off | `make equivalence-lp`, sign-off `equiv`, `rtl` |
+| scan shift with every gate open | every chain | 24 of 24 | 24 of 24 (484 to 486 flops, AHB 113) | `make netsim LAYOUT_VARIANT=lp` |
+| netlist runs | pass | pass | functional, shift, power-on, reset and memory test pass | `make netsim LAYOUT_VARIANT=lp` |
+| utilization, SLVT share | 50% to 54%; 32% | 52.7%; 9.7% | 51.9%; 14.0% | `make check-targets LAYOUT_VARIANT=lp` |
+| spare cells | release 1.1's groups | 48 groups | 48 groups, 480 cells | `make spare-groups` |
+| hand-off views rebuilt equal to the committed ones | equal | | 4 of 4 | sign-off `rebuilt` |
+
+Closed:
+
+- the plan's power analysis before the first run, the register groups with
+  their enables and load rates and the choice of gates (L2), the SRAM and
+  register gates in RTL and synthesis (L3), the SRAM gates off the tree and
+  sized (L1), and the part laid out, signed off in the working build and
+  handed off with views and integration notes;
+- review finding R40: the derivative's walker queue bench checks both
+  pointers and the count in every cycle, runs in CI and stops on a walker
+  whose pointer does not wrap (`make walker-lanes3-bench`,
+  `make walker-lanes3-bench-bad`); release 1.4's RTL and layout do not move.
+
+Open:
+
+- release 1.5's release build: one uninterrupted fresh-clone `make signoff`
+  of the release commit and the part's `--release` run are not yet on record
+  (`runs/release_1.5.rst` does not exist yet);
+- port registers stand 38.5 ps from the mean arrival against r10's 14.5 ps,
+  within the 42 ps bar, because the tree balances gated output slots against
+  free read-pointer copies coarsely;
+- the whole clock tree is about 150 ps later at SS than r10's, and pipe A's
+  lane-0 bank is clocked 89 ps before its registers' mean at SS;
+- no mutant of sign-off's draw lies on a gate's test enable, and power at a
+  sustained line rate and at idle was not measured; the goal is judged on the
+  bench's own workload run, whose SRAM enables are high in 20% to 44% of the
+  cycles.
 
 ## Release 1.4: the three-lane derivative
 
@@ -461,14 +546,23 @@ check, the spare-group table, the metal ECO's routed-net list, the drop
 maps and the endpoint classes. Beside these, after the patched copies are
 made, it runs the three-lane derivative's synthesis, and then its bench with
 coverage and mutants, the equivalence of its synthesized netlist, its
-floorplan and placement, and the early sign-off of the placed design. `.ci/run` calls it. It passed at commit 4913db3 in a fresh clone with
+floorplan and placement, and the early sign-off of the placed design, and the
+walker's queue bench with its bad case. Beside these runs the low-power
+part's group: its synthesis with the gate table, the gate table's bad case,
+the bad cases of the SRAM arrival and hold-buffer scripts, the equivalence of
+its netlist with the gates' hints, its bench with coverage and mutants, and
+the bad cases of the power report and of the load rates; the scope check of
+its patch runs first. `.ci/run` calls it. It passed at commit 4913db3 in a fresh clone with
 an empty `HOME`, 32 steps in 645 s (under 11 minutes) beside the release
 build of release 1.4; before, at f2c7622 (31 steps, 21 minutes beside a whole
 sign-off run) and at 3a3cecf (10 minutes). Before the
 derivative joined, it ran its 26 steps in turn, in 14.5 to 16.8 minutes
 (commits a41490c and f43acf0, `runs/release_1.3.rst`).
 
-Other targets: `make lanes3-pass` (the derivative's full pass to its views, layout r21),
+Other targets: `make lp-pass` (the low-power part from synthesis to its views,
+layout r26), `make signoff-checks-lp`, `make function-lp`, `make synth-lp`,
+`make equivalence-lp`, `make power-report CONFIG=...`, `make load-rates`,
+`make layout-clock-arrivals`, `make release-1.5-check`, `make lanes3-pass` (the derivative's full pass to its views, layout r21),
 `make equivalence-lanes3`, `make layout-lanes3-views`,
 `make signoff-checks-lanes3` (its whole sign-off and own checks),
 `make function-lanes3`, `make synth-lanes3`, `make synth` (release 1.0), `make synth-eco` (release 1.1),
@@ -487,8 +581,9 @@ release 1.2 on r9, its hand-off views (GDS, LEF, Liberty at each corner,
 netlist, SPEF, SDC by mode, UPF, scan chains, drop maps) in `build/views`, the
 layout pictures, release 1.3's fast part from its own synthesis with its views
 in `build/views_fast`, the three-lane derivative's full pass with its views in
-`build/views_lanes3` (`make lanes3-pass`), and for the three the whole
-sign-off, one at a time, and beside them the netlist simulations, the target
+`build/views_lanes3` (`make lanes3-pass`), the low-power part from its
+synthesis to its views in `build/views_lp` (`make lp-pass`), and for the four
+the whole sign-off, one at a time, and beside them the netlist simulations, the target
 check and the spare-group table, with the drop maps after each sign-off and
 the wrapper bench once; with `SIGNOFF_RECORD=--record` it renews their rows in
 `runs/signoff.csv`. `make release-1.3-check` compares
@@ -500,7 +595,8 @@ disk.
 
 The project needs the installed sign-off command, `signoff`, which checks the
 bench, coverage, mutants, equivalence, crossings, timing in every mode, layout,
-power and drop, DRC and LVS against `signoff/smilax_bie_lanes3.toml` (the
+power and drop, DRC and LVS against `signoff/smilax_bie_lp.toml` (release
+1.5, the low-power part), `signoff/smilax_bie_lanes3.toml` (the
 three-lane derivative, with its own limits), `signoff/smilax_bie_fast.toml` (release
 1.3, the fast part), `signoff/smilax_bie_metal.toml` (release 1.2),
 `signoff/smilax_bie_eco.toml` (release 1.1) or `signoff/smilax_bie.toml`
@@ -519,16 +615,17 @@ KLayout).
 | `rtl/` | RTL, one module per file, frozen at release 1.0 |
 | `eco/` | the changes of releases 1.1 and 1.2, patches on the RTL and benches |
 | `lanes3/` | the three-lane derivative's RTL, model and benches, one patch on release 1.2's copy |
+| `lp/` | the low-power part's RTL change, one patch on release 1.2's copy |
 | `macros/` | simulation models of the SRAMs and of the two kit cells the RTL instantiates |
 | `model/` | transaction-level reference model |
 | `tb/` | top-level bench and unit benches |
 | `constraints/`, `upf/` | timing constraints by mode, power intent |
-| `flow/` | floorplan, grid, scan, placement and layout scripts; `flow/lanes3/` those of the three-lane derivative |
+| `flow/` | floorplan, grid, scan, placement and layout scripts; `flow/lanes3/` those of the three-lane derivative, `flow/clock_gates.tcl` the low-power part's clock gates |
 | `tools/` | everything that names the team's four tools |
-| `signoff/` | sign-off configurations of the four releases and the three-lane derivative, locked limits, open items |
+| `signoff/` | sign-off configurations of the five releases and the three-lane derivative, locked limits, open items |
 | `scripts/` | own checks and CI steps |
 | `tests/cases/` | inputs that our checks must fail on |
 | `doc/` | plan, interface, design review |
-| `runs/` | run table, run records, layout pictures; `runs/fast/` those of the fast part, `runs/lanes3/` those of the derivative |
-| `release/` | checksums of the layouts of releases 1.0 to 1.4, and the committed views of 1.0 and 1.1 |
-| `views/` | hand-off views of release 1.2, the standard part, in `views/fast/` of release 1.3, the fast part, and in `views/lanes3/` of release 1.4, the three-lane derivative |
+| `runs/` | run table, run records, layout pictures; `runs/fast/` those of the fast part, `runs/lanes3/` those of the derivative, `runs/lp/` those of the low-power part |
+| `release/` | checksums of the layouts of releases 1.0 to 1.5, and the committed views of 1.0 and 1.1 |
+| `views/` | hand-off views of release 1.2, the standard part, in `views/fast/` of release 1.3, the fast part, in `views/lanes3/` of release 1.4, the three-lane derivative, and in `views/lp/` of release 1.5, the low-power part |

@@ -68,3 +68,5 @@ There is no separate view for mode func_b_off. In that mode the clamps hold copy
 ## Layout
 
 The GDS holds the final layout with 30,487 filler cells, 78,370 decap cells and 9,131 tap cells, as the final DEF of layout r9 lists them. The ECO took its cells' sites from fillers and decaps, so release 1.0 had 30,138 and 79,030 by the same count. It holds no metal fill, because the flow inserts none on this kit.
+
+The low-power part of release 1.5 takes release 1.2's slot with the same ports, pins, pin order and outline, but its cells, clock tree and wires are its own, so its timing arcs, netlist, GDS, SPEFs and chain order differ. Its abstract and timing views are in `views/lp/`, made from its final layout (run r26) and sign-off's extraction of it. `make layout-lp-views` builds them, with the other views of the table above, into `build/views_lp`, `make layout-lp-views-commit` copies them here, and `signoff/smilax_bie_lp.toml` compares them with each rebuild.
