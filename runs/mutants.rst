@@ -262,3 +262,41 @@ return the register, and failed on ``DRAIN``; it was narrowed to table writes.
 The whole sign-off of layout r21 (working build at commit bae0948) ran that
 bench and caught 30 of 30 and 20 of 20 in its default draw (two others proved
 equivalent), with the same coverage (``runs/layout_r21.rst``).
+
+Low-power part
+--------------
+
+The low-power part runs release 1.2's locked bench on its own RTL (``make
+function-lp``, then the whole sign-off of r26 at commit 17134f8): 30 of 30
+and 20 of 20 caught in the default draw (two others proved equivalent), with
+99.74% of lines and 99.71% of branches. Two of that draw's mutants lie on the
+SRAM gates (a gate's clock inverted, caught by ``tables``; a wrapper's
+enable stuck at 0 at ``ce_in``, caught by ``latency``).
+
+The seed draws (``signoff run signoff/smilax_bie_lp.toml --only mutants
+--seed 2`` and ``--seed 3``, working build at commit dc3df42) both passed the
+bars, with four survivors each::
+
+  seed 2: bie_reg_bridge.sv:123: bit 0 of a constant inverted in 'if (!rst_n) begin',
+          in the logic of u_bridge.settle
+  seed 2: bie_counters.sv:87: bit 15 of a constant inverted in 'low == 16'hFFFF',
+          in the logic of u_pipe_a.u_counters.g_count[3].carry
+  seed 2: bie_bift.sv:37: mbist_mode stuck at 0 in '~mbist_mode',
+          in the logic of u_pipe_b.u_bift.table_grant
+  seed 2: bie_reg_bridge.sv:106: 'wait_ack_low && core_reset_seen' stuck at 0,
+          in the logic of u_ahb.xfer_done
+  seed 3: bie_sync.sv:11: u_bridge.u_core_reset_sync.meta is never reset
+  seed 3: bie_clock_gate.sv:9: test_enable inverted at pin SE of
+          u_pipe_b.g_lane[1].u_lane.u_sram.u_clock_gate.u_icg
+  seed 3: bie_counters.sv:204: 'queued[k] != '0' inverted,
+          in the logic of u_pipe_a.u_counters.marker_lane
+  seed 3: bie_set_walker.sv:157: '~mbist_mode' stuck at 1 in '~mbist_mode & ~word_arrives',
+          in the logic of u_pipe_b.u_walker.read_enable
+
+The survivor on the gate's test enable holds pipe B's lane-1 bank gate open
+in every functional cycle: the macro then sees every clock edge with
+``ce_in`` as before, so it changes power and not function, and it stays
+listed for that reason. The other seven lie in release 1.0's and release
+1.2's logic, which the part does not change; the counter carry is one of the
+four counters that never pass 0xFFFF in the bench, kept as stated, and the
+others stand open as the releases' own seed survivors do.

@@ -92,10 +92,13 @@ Open:
   free read-pointer copies coarsely;
 - the whole clock tree is about 150 ps later at SS than r10's, and pipe A's
   lane-0 bank is clocked 89 ps before its registers' mean at SS;
-- no mutant of sign-off's draw lies on a gate's test enable, and power at a
-  sustained line rate and at idle was not measured; the goal is judged on the
-  bench's own workload run, whose SRAM enables are high in 20% to 44% of the
-  cycles.
+- the `--seed 3` mutant draw leaves a survivor that inverts an SRAM gate's
+  test enable, which holds the gate open and changes power, not function, and
+  seven survivors of the seed draws in the releases' unchanged logic
+  (`runs/mutants.rst`);
+- power at a sustained line rate and at idle was not measured; the goal is
+  judged on the bench's own workload run, whose SRAM enables are high in 20%
+  to 44% of the cycles.
 
 ## Release 1.4: the three-lane derivative
 
