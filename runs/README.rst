@@ -372,3 +372,5 @@ outline: WNS and hold are sign-off's on the final layout where it was judged,
 else the flow's estimate at global route as marked, and area is the target check's utilization times the core. r23 to r26 share
 r22's placement; the overflow of r22 to r25 was not kept. ``lp/`` holds r26's pictures, drop maps, spare table and power by class
 and unit, beside r10's power by class.
+``release_1.5.rst`` records release 1.5's build from a fresh clone and its
+``--release`` run.

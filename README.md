@@ -70,6 +70,19 @@ SIGNOFF PASS, 30 checks), beside r10's, and our own runs on r26.
 | spare cells | release 1.1's groups | 48 groups | 48 groups, 480 cells | `make spare-groups` |
 | hand-off views rebuilt equal to the committed ones | equal | | 4 of 4 | sign-off `rebuilt` |
 
+Release 1.5 is **signed off** by its release build: one uninterrupted `make
+signoff SIGNOFF_RECORD=--record` in a fresh clone of commit dc3df42 beside the
+lock took 2 hours 16 minutes (8,182 s) and ended with exit 0. It rebuilt
+releases 1.0 and 1.1 byte for byte, releases 1.2 to 1.4 equal to their
+checksums and r26 equal to the working build's (`release/1.5/`), and gave
+SIGNOFF PASS for release 1.2 (30 checks), release 1.3 (30), the derivative
+(29) and the low-power part (30, with the power goal), with every own run
+passing and `runs/signoff.csv` unchanged. In the same clone,
+`signoff run signoff/smilax_bie_lp.toml --release` ended in SIGNOFF PASS with
+nothing open, 31 checks (`runs/release_1.5.rst`). CI passed at dc3df42 in a
+fresh clone with an empty `HOME`, 42 steps in 11 min 27 s beside the release
+build; later commits hold documents and records only.
+
 Closed:
 
 - the plan's power analysis before the first run, the register groups with
@@ -84,9 +97,6 @@ Closed:
 
 Open:
 
-- release 1.5's release build: one uninterrupted fresh-clone `make signoff`
-  of the release commit and the part's `--release` run are not yet on record
-  (`runs/release_1.5.rst` does not exist yet);
 - port registers stand 38.5 ps from the mean arrival against r10's 14.5 ps,
   within the 42 ps bar, because the tree balances gated output slots against
   free read-pointer copies coarsely;
@@ -555,8 +565,9 @@ part's group: its synthesis with the gate table, the gate table's bad case,
 the bad cases of the SRAM arrival and hold-buffer scripts, the equivalence of
 its netlist with the gates' hints, its bench with coverage and mutants, and
 the bad cases of the power report and of the load rates; the scope check of
-its patch runs first. `.ci/run` calls it. It passed at commit 4913db3 in a fresh clone with
-an empty `HOME`, 32 steps in 645 s (under 11 minutes) beside the release
+its patch runs first. `.ci/run` calls it. It passed at commit dc3df42 in a fresh clone with an
+empty `HOME`, 42 steps in 687 s beside the release build of release 1.5, and
+before at commit 4913db3, 32 steps in 645 s (under 11 minutes) beside the release
 build of release 1.4; before, at f2c7622 (31 steps, 21 minutes beside a whole
 sign-off run) and at 3a3cecf (10 minutes). Before the
 derivative joined, it ran its 26 steps in turn, in 14.5 to 16.8 minutes
