@@ -81,7 +81,8 @@ passing and `runs/signoff.csv` unchanged. In the same clone,
 `signoff run signoff/smilax_bie_lp.toml --release` ended in SIGNOFF PASS with
 nothing open, 31 checks (`runs/release_1.5.rst`). CI passed at dc3df42 in a
 fresh clone with an empty `HOME`, 42 steps in 11 min 27 s beside the release
-build; later commits hold documents and records only.
+build, and again at cdbf48e, 42 steps in 11 min 17 s; later commits hold
+documents and records only.
 
 Closed:
 
