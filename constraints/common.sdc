@@ -19,15 +19,29 @@ set_load 6 [get_ports {copy_*_valid copy_*_data}]
 set_load 4 [get_ports {hreadyout hrdata hresp scan_*_out}]
 
 # CLOCK CROSSINGS
-# clk and hclk meet only in the register bridge, through two-flop synchronizers and held data registers
-# that the synchronized request or acknowledge qualifies. Each path is held to one period of the
-# capturing clock, so the held data settles before the synchronizer lets it be read, and has no hold check.
+# The bridge's registers of one clock, by their flat names.
+proc bridge_registers {clock} {
+  set registers {}
+  foreach cell [all_registers -clock $clock] {
+    if {[string match u_bridge.* [get_full_name $cell]]} {
+      lappend registers $cell
+    }
+  }
+  return $registers
+}
+
 set core_period [get_property [get_clocks clk] period]
 set ahb_period [get_property [get_clocks hclk] period]
-set_max_delay -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk] $core_period
-set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk] $ahb_period
-set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
-set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
+
+# clk and hclk meet only in the register bridge, through two-flop synchronizers and held data registers
+# that the synchronized request or acknowledge qualifies. Each path that a bridge register of one clock
+# launches into the other clock is held to one period of the capturing clock, so the held data settles
+# before the synchronizer lets it be read, and has no hold check. Every other path between the clocks
+# stays timed: scan_en, timed on clk, reaches the scan flops and clock gates of hclk too.
+set_max_delay -ignore_clock_latency -from [bridge_registers hclk] -to [get_clocks clk] $core_period
+set_max_delay -ignore_clock_latency -from [bridge_registers clk] -to [get_clocks hclk] $ahb_period
+set_false_path -hold -from [bridge_registers hclk] -to [get_clocks clk]
+set_false_path -hold -from [bridge_registers clk] -to [get_clocks hclk]
 
 # RESETS
 # Both resets are asserted asynchronously and reach only the reset synchronizers, which release them on

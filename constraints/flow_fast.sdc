@@ -13,9 +13,13 @@ source $common
 # MODE
 # Layout repairs one set of constraints for every mode. The test and memory-test
 # pins are left free, so that the scan shift paths and the BIST paths into the
-# SRAMs get hold repair too. Each pin is static in every mode and held by case
-# analysis in the mode's own constraints, so its own paths are false here.
-set_false_path -from [get_ports {test_mode scan_en mbist_mode test_b_open}]
+# SRAMs get hold repair too. Each pin but scan_en is static in every mode and
+# held by case analysis in the mode's own constraints, so its own paths are
+# false here. scan_en moves in shift at 100 MHz, where its setup is timed, so
+# only its hold, into the registers and clock gates of both clocks, is
+# repaired here.
+set_false_path -from [get_ports {test_mode mbist_mode test_b_open}]
+set_false_path -setup -from [get_ports scan_en]
 
 # The clamp register's own paths are untimed, as in func and mbist, on the
 # bench's clamp_change assertion. It is left free here, so that the enable tree
