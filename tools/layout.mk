@@ -16,10 +16,10 @@ LAYOUT_CONFIG ?= flow/config.mk
 # of every lane must stay within 30 ps of the mean arrival.
 LAYOUT_CTS_ARGS ?= -max_skew 25
 
-# Release 1.0's layout is built in variant base, release 1.1's ECO on it in
-# variant eco, and release 1.2's metal-only ECO on that in variant metal, the
-# layout that is signed off.
-LAYOUT_VARIANT ?= metal
+# The standard part is laid out in variant std. Release 1.0's layout was built
+# in variant base, release 1.1's ECO on it in variant eco, and release 1.2's
+# metal-only ECO on that in variant metal.
+LAYOUT_VARIANT ?= std
 LAYOUT_RESULTS = $(LAYOUT_WORK)/results/asap7/smilax_bie/$(LAYOUT_VARIANT)
 LAYOUT_LOGS = $(LAYOUT_WORK)/logs/asap7/smilax_bie/$(LAYOUT_VARIANT)
 LAYOUT_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -213,6 +213,8 @@ layout-metal-patch: $(SYNTH_METAL_NETLIST)
 	  echo "metal: round $$round: $$(wc -l < $(METAL_PROOF)/differs_$$round.txt) registers differ"; \
 	  cat $(METAL_PROOF)/differs_$$round.txt >> $(LAYOUT_RESULTS)/metal_exact.txt; \
 	done; echo "metal: no patch proved in $(METAL_ROUNDS) rounds"; exit 1
+
+layout-metal-patch layout-metal: LAYOUT_VARIANT = metal
 
 layout-metal: layout-metal-patch
 	cp -p $(METAL_START)/6_final.odb $(LAYOUT_RESULTS)/6_0_start.odb
@@ -544,6 +546,95 @@ layout-lp-pictures:
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(LAYOUT_LP_RESULTS)/6_final.def \
 	  LAYOUT_PICTURE=$(LAYOUT_WORK)/layout_lp_routed.png LAYOUT_PICTURE_VIEW=routing openroad -no_init -exit flow/picture.tcl
 	convert $(LAYOUT_WORK)/layout_lp_routed.png -resize 800x -colors 64 $(LP_RUNS)/layout_routed.png
+
+# RELEASE 1.6: THE STANDARD PART
+# Release 1.2's function with the mend of the bridge and the table port, laid
+# out afresh in variant std on release 1.0's floorplan and pins, with release
+# 1.1's spare groups placed by the flow, as the fast part is at 800 ps.
+# Placement is judged before the tree, global routing before the detailed
+# route.
+LAYOUT_STD_RESULTS = $(LAYOUT_WORK)/results/asap7/smilax_bie/std
+LAYOUT_STD = LAYOUT_VARIANT=std LAYOUT_NETLIST=$(SYNTH_STD_NETLIST) LAYOUT_FLOW_ARGS=FLOW_SPARE_GROUPS=$(ECO_SPARE_GROUPS) \
+  LAYOUT_PICTURE=$(LAYOUT_WORK)/layout_std_placed.png
+
+.PHONY: layout-std-place layout-std-placed layout-std-grt layout-std-route layout-std-eco layout-std-views layout-std-views-commit layout-std-pictures
+
+layout-std-place: $(SYNTH_STD_NETLIST)
+	$(MAKE) layout $(LAYOUT_STD)
+	$(MAKE) layout-sta $(LAYOUT_STD) STA_DB=$(LAYOUT_STD_RESULTS)/3_6_place_repair_timing.odb \
+	  STA_SDC=constraints/func.sdc STA_SPEF=placement STA_OUT=$(LAYOUT_WORK)/sta/std_placed.tsv
+
+# The floorplan and placement alone, with the placed DEF, as CI runs them.
+layout-std-placed: $(SYNTH_STD_NETLIST)
+	$(MAKE) layout-floorplan layout-place layout-def $(LAYOUT_STD)
+
+layout-std-grt:
+	$(MAKE) layout-cts layout-grt $(LAYOUT_STD)
+	$(MAKE) layout-sta $(LAYOUT_STD) STA_DB=$(LAYOUT_STD_RESULTS)/5_1_grt.odb \
+	  STA_SDC=constraints/func.sdc STA_SPEF=global_route STA_OUT=$(LAYOUT_WORK)/sta/std_grt.tsv
+
+layout-std-route:
+	$(MAKE) layout-route layout-final layout-gds $(LAYOUT_STD)
+
+# The repair on sign-off's parasitics of the routed layout, which its
+# parasitics step writes with --out build/signoff/std_parasitics.
+STD_ECO_PARASITICS ?= build/signoff/std_parasitics/parasitics
+
+layout-std-eco:
+	$(MAKE) layout-eco $(LAYOUT_STD) LAYOUT_ECO_PARASITICS=$(STD_ECO_PARASITICS)
+
+# The hand-off views on sign-off's extraction of the final layout, written
+# with --out build/signoff/views_std. The abstract and timing views are
+# committed under views/.
+STD_VIEW_PARASITICS ?= build/signoff/views_std/parasitics
+
+layout-std-views:
+	$(MAKE) layout-views $(LAYOUT_STD) LAYOUT_VIEWS=$(STD_VIEWS) LAYOUT_VIEW_PARASITICS=$(STD_VIEW_PARASITICS)
+
+layout-std-views-commit:
+	cp $(addprefix $(STD_VIEWS)/,$(LAYOUT_VIEWS_COMMITTED)) views/
+
+layout-std-pictures:
+	mkdir -p $(STD_RUNS)
+	$(MAKE) layout-picture $(LAYOUT_STD) LAYOUT_PICTURE_DEF=6_final.def LAYOUT_PICTURE=$(STD_RUNS)/layout_final.png
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(LAYOUT_STD_RESULTS)/6_final.def \
+	  LAYOUT_PICTURE=$(LAYOUT_WORK)/layout_std_routed.png LAYOUT_PICTURE_VIEW=routing openroad -no_init -exit flow/picture.tcl
+	convert $(LAYOUT_WORK)/layout_std_routed.png -resize 800x -colors 64 $(STD_RUNS)/layout_routed.png
+
+# SCAN ENABLE IN SHIFT
+# Setup at SS and hold at SS and FF of scan_en into the registers and clock
+# gates of each clock, in shift, on sign-off's extraction of one routed layout.
+SCAN_ENABLE_DB ?= $(LAYOUT_RESULTS)/6_final.odb
+SCAN_ENABLE_PARASITICS ?= build/signoff/smilax_bie_$(LAYOUT_VARIANT)/parasitics
+SCAN_ENABLE_OUT ?= $(LAYOUT_WORK)/scan_enable/$(LAYOUT_VARIANT)
+SCAN_ENABLE_SDC ?= constraints/shift.sdc
+SCAN_ENABLE_CASES ?= $(LAYOUT_WORK)/scan_enable_cases
+SCAN_ENABLE_LOG ?= scan_enable
+
+.PHONY: layout-scan-enable layout-scan-enable-bad
+
+layout-scan-enable:
+	mkdir -p $(SCAN_ENABLE_OUT) $(LAYOUT_LOGS)
+	for view in slow:SS:ss fast:FF:ff; do \
+	  IFS=: read corner extraction name <<< "$$view"; \
+	  test -r $(SCAN_ENABLE_PARASITICS)/$$extraction.spef || { echo "missing $(SCAN_ENABLE_PARASITICS)/$$extraction.spef"; exit 1; }; \
+	  $(LAYOUT_ORFS) run CORNERS=$$corner RUN_SCRIPT=flow/scan_enable_timing.tcl RUN_LOG_NAME_STEM=$(SCAN_ENABLE_LOG)_$$name \
+	    STA_DB=$(abspath $(SCAN_ENABLE_DB)) STA_SDC=$(abspath $(SCAN_ENABLE_SDC)) \
+	    STA_SPEF=$(abspath $(SCAN_ENABLE_PARASITICS))/$$extraction.spef STA_OUT=$(abspath $(SCAN_ENABLE_OUT))/$$name.tsv \
+	    > /dev/null || { grep 'FLW-098' $(LAYOUT_LOGS)/$(SCAN_ENABLE_LOG)_$$name.log; exit 1; }; \
+	  grep 'FLW-098' $(LAYOUT_LOGS)/$(SCAN_ENABLE_LOG)_$$name.log | sed "s/^/$$name: /"; \
+	done
+
+# The run must fail on the crossing exceptions between whole clocks, which
+# leave scan_en's paths into hclk without a hold check.
+layout-scan-enable-bad:
+	rm -rf $(SCAN_ENABLE_CASES) && mkdir -p $(SCAN_ENABLE_CASES)
+	cp constraints/shift.sdc $(SCAN_ENABLE_CASES)/
+	sed -f tests/cases/scan_enable_whole_clocks.sed constraints/common.sdc > $(SCAN_ENABLE_CASES)/common.sdc
+	! cmp -s constraints/common.sdc $(SCAN_ENABLE_CASES)/common.sdc
+	! $(MAKE) layout-scan-enable SCAN_ENABLE_SDC=$(SCAN_ENABLE_CASES)/shift.sdc SCAN_ENABLE_OUT=$(SCAN_ENABLE_CASES) SCAN_ENABLE_LOG=scan_enable_bad \
+	  > $(SCAN_ENABLE_CASES)/run.log 2>&1
+	grep -F 'no timed min path from scan_en to hclk' $(SCAN_ENABLE_CASES)/run.log
 
 # CLOCK ARRIVALS
 # Each SRAM clock pin against the registers' mean arrival, at SS, TT and FF on

@@ -8,12 +8,12 @@ NETSIM_WORK ?= build/netsim
 NETSIM_SEED ?= 1
 NETSIM_TIMEOUT_S ?= 3600
 NETSIM_THREADS ?= 1
-# Release 1.3's speed grade (variant fast) has release 1.2's function, and
-# the three-lane derivative (variant lanes3) its own copy.
-# The low-power part (variant lp) runs release 1.2's netlist bench on its own copy.
-NETSIM_SOURCE = $(if $(filter lanes3,$(LAYOUT_VARIANT)),$(LANES3_SOURCE)/,$(if $(filter lp,$(LAYOUT_VARIANT)),$(LP_SOURCE)/,$(if $(filter metal fast,$(LAYOUT_VARIANT)),$(METAL_SOURCE)/,$(if $(filter eco,$(LAYOUT_VARIANT)),$(ECO_SOURCE)/,))))
+# The standard part (variant std) and the speed grade (variant fast) run the
+# mended copy, the three-lane derivative (variant lanes3) its own copy, and the
+# low-power part (variant lp) release 1.2's netlist bench on its own copy.
+NETSIM_SOURCE = $(if $(filter lanes3,$(LAYOUT_VARIANT)),$(LANES3_SOURCE)/,$(if $(filter lp,$(LAYOUT_VARIANT)),$(LP_SOURCE)/,$(if $(filter std fast,$(LAYOUT_VARIANT)),$(MEND_SOURCE)/,$(if $(filter metal,$(LAYOUT_VARIANT)),$(METAL_SOURCE)/,$(if $(filter eco,$(LAYOUT_VARIANT)),$(ECO_SOURCE)/,)))))
 NETSIM_TB ?= $(NETSIM_SOURCE)tests/netsim/netsim_tb.sv
-NETSIM_SYNTH ?= $(if $(filter lp,$(LAYOUT_VARIANT)),$(SYNTH_LP_NETLIST),$(if $(filter lanes3,$(LAYOUT_VARIANT)),$(SYNTH_LANES3_NETLIST),$(if $(filter fast,$(LAYOUT_VARIANT)),$(SYNTH_FAST_NETLIST),$(if $(filter metal,$(LAYOUT_VARIANT)),$(SYNTH_METAL_NETLIST),$(if $(filter eco,$(LAYOUT_VARIANT)),$(SYNTH_ECO_NETLIST),$(SYNTH_NETLIST))))))
+NETSIM_SYNTH ?= $(if $(filter std,$(LAYOUT_VARIANT)),$(SYNTH_STD_NETLIST),$(if $(filter lp,$(LAYOUT_VARIANT)),$(SYNTH_LP_NETLIST),$(if $(filter lanes3,$(LAYOUT_VARIANT)),$(SYNTH_LANES3_NETLIST),$(if $(filter fast,$(LAYOUT_VARIANT)),$(SYNTH_FAST_NETLIST),$(if $(filter metal,$(LAYOUT_VARIANT)),$(SYNTH_METAL_NETLIST),$(if $(filter eco,$(LAYOUT_VARIANT)),$(SYNTH_ECO_NETLIST),$(SYNTH_NETLIST)))))))
 
 # Pipe B's clamps that the target check expects: 1,219 at three lanes.
 CHECK_CLAMPS ?= $(if $(filter lanes3,$(LAYOUT_VARIANT)),1219,826)
@@ -124,13 +124,13 @@ netsim-scan-bad:
 # undriven. The design still works, but clamp_change sees no change to judge, so
 # its count of changes must be the run's only failure. A flow lookup that never
 # finds a descriptor expired must fail the workload run on the copies it makes.
-# The RTL and bench are release 1.1's, from the patched copy.
+# The RTL and bench are the standard part's, from the mended copy.
 PROBE_WORK ?= build/probes
 PROBE_BENCH := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 PROBE_RUNS := $(shell python3 -c 'import json; print(" ".join(run.split("=")[1] for run in json.load(open("design.json"))["bench"]["plusargs"]))')
 PROBE_PERIOD := $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
 
-PROBE_SOURCE ?= $(METAL_SOURCE)
+PROBE_SOURCE ?= $(MEND_SOURCE)
 
 # $(1) folder holding rtl/; writes its file list
 probe_files = ( ls $(CURDIR)/macros/*.sv; for file in $(RTL); do echo $(abspath $(1))/$$file; done; \

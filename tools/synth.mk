@@ -54,6 +54,22 @@ $(SYNTH_METAL_NETLIST): $(METAL_SOURCE)/design.json $(wildcard constraints/*.sdc
 	python3 tools/cells_by_unit.py $(SYNTH_METAL_DIR)/smilax_bie.json $(SYNTH_METAL_DIR)/cells.txt $(SYNTH_METAL_DIR)/cells_by_unit.csv \
 	  | tee $(SYNTH_METAL_DIR)/units.txt
 
+# RELEASE 1.6: THE STANDARD PART
+# Release 1.2's RTL with the mend of the bridge and the table port.
+SYNTH_STD_DIR = build/synth_std
+SYNTH_STD_NETLIST = $(SYNTH_STD_DIR)/smilax_bie.v
+
+.PHONY: synth-std equivalence-std
+
+synth-std: $(SYNTH_STD_NETLIST)
+
+$(SYNTH_STD_NETLIST): $(MEND_SOURCE)/design.json $(wildcard constraints/*.sdc) tools/synth.mk tools/synth.tcl tools/cells_by_unit.py
+	rm -rf $(SYNTH_STD_DIR)
+	mkdir -p $(SYNTH_STD_DIR)
+	gatesyn tools/synth.tcl $(SYNTH_STD_DIR) $(MEND_RTL) 2>&1 | tee $(SYNTH_STD_DIR)/synth.log
+	python3 tools/cells_by_unit.py $(SYNTH_STD_DIR)/smilax_bie.json $(SYNTH_STD_DIR)/cells.txt $(SYNTH_STD_DIR)/cells_by_unit.csv \
+	  | tee $(SYNTH_STD_DIR)/units.txt
+
 # eqcheck refuses paths through links and inputs in its own folder, so it runs in the real
 # folder with a copy of its inputs one level below.
 EQCHECK_DIR ?= $(realpath $(dir $(SYNTH_DIR)))/eqcheck
@@ -75,6 +91,9 @@ equivalence-eco:
 
 equivalence-metal:
 	$(MAKE) eqcheck EQCHECK_SYNTH=$(SYNTH_METAL_DIR) EQCHECK_DIR=$(realpath $(dir $(SYNTH_DIR)))/eqcheck_metal
+
+equivalence-std:
+	$(MAKE) eqcheck EQCHECK_SYNTH=$(SYNTH_STD_DIR) EQCHECK_DIR=$(realpath $(dir $(SYNTH_DIR)))/eqcheck_std
 
 eqcheck: $(EQCHECK_SYNTH)/smilax_bie.v
 	rm -rf $(EQCHECK_DIR)
@@ -102,10 +121,11 @@ eqcheck: $(EQCHECK_SYNTH)/smilax_bie.v
 	  "log_file: eqcheck.log" > $(EQCHECK_DIR)/job.yaml
 	cd $(EQCHECK_DIR) && eqcheck --config job.yaml
 
-CLEAN += $(SYNTH_DIR) $(SYNTH_ECO_DIR) $(SYNTH_METAL_DIR) $(dir $(SYNTH_DIR))eqcheck $(dir $(SYNTH_DIR))eqcheck_eco $(dir $(SYNTH_DIR))eqcheck_metal
+CLEAN += $(SYNTH_DIR) $(SYNTH_ECO_DIR) $(SYNTH_METAL_DIR) $(SYNTH_STD_DIR) $(dir $(SYNTH_DIR))eqcheck $(dir $(SYNTH_DIR))eqcheck_eco \
+  $(dir $(SYNTH_DIR))eqcheck_metal $(dir $(SYNTH_DIR))eqcheck_std
 
 # RELEASE 1.3
-# The speed grade: release 1.2's RTL synthesized for clk at 800 ps.
+# The speed grade: release 1.2's RTL with the mend, synthesized for clk at 800 ps.
 SYNTH_FAST_DIR = build/synth_fast
 SYNTH_FAST_NETLIST = $(SYNTH_FAST_DIR)/smilax_bie.v
 SYNTH_FAST_SDC = constraints/func_fast.sdc
@@ -114,10 +134,10 @@ SYNTH_FAST_SDC = constraints/func_fast.sdc
 
 synth-fast: $(SYNTH_FAST_NETLIST)
 
-$(SYNTH_FAST_NETLIST): $(METAL_SOURCE)/design.json $(wildcard constraints/*.sdc) tools/synth.mk tools/synth.tcl tools/cells_by_unit.py
+$(SYNTH_FAST_NETLIST): $(MEND_SOURCE)/design.json $(wildcard constraints/*.sdc) tools/synth.mk tools/synth.tcl tools/cells_by_unit.py
 	rm -rf $(SYNTH_FAST_DIR)
 	mkdir -p $(SYNTH_FAST_DIR)
-	SYNTH_SDC=$(SYNTH_FAST_SDC) gatesyn tools/synth.tcl $(SYNTH_FAST_DIR) $(METAL_RTL) 2>&1 | tee $(SYNTH_FAST_DIR)/synth.log
+	SYNTH_SDC=$(SYNTH_FAST_SDC) gatesyn tools/synth.tcl $(SYNTH_FAST_DIR) $(MEND_RTL) 2>&1 | tee $(SYNTH_FAST_DIR)/synth.log
 	python3 tools/cells_by_unit.py $(SYNTH_FAST_DIR)/smilax_bie.json $(SYNTH_FAST_DIR)/cells.txt $(SYNTH_FAST_DIR)/cells_by_unit.csv \
 	  | tee $(SYNTH_FAST_DIR)/units.txt
 
