@@ -23,6 +23,18 @@ METAL_CHANGE = eco/pass_expired.patch
 METAL_RTL = $(addprefix $(METAL_SOURCE)/,$(RTL))
 SIGNOFF_METAL_CONFIG = signoff/smilax_bie_metal.toml
 
+# RELEASE 1.6
+# The mend of the register bridge and the table port is a third patch on
+# release 1.2's RTL and bench, applied after its two. Every part is built from
+# this copy: the standard part, laid out afresh in release 1.2's slot (variant
+# std), and the copies of the fast part, the derivative and the low-power part.
+MEND_SOURCE = build/mend_source
+MEND_CHANGE = eco/bridge_table_port.patch
+MEND_RTL = $(addprefix $(MEND_SOURCE)/,$(RTL))
+SIGNOFF_STD_CONFIG = signoff/smilax_bie_std.toml
+STD_VIEWS = build/views_std
+STD_RUNS = runs/std
+
 # RELEASE 1.3
 # The speed grade keeps release 1.2's function and RTL. Its design file is
 # release 1.2's with clk at a period and a target of 0.8 ns, and the 800-ps
@@ -51,24 +63,27 @@ SIGNOFF_LP_CONFIG = signoff/smilax_bie_lp.toml
 
 include $(wildcard tools/*.mk)
 
-.PHONY: early bench function function-1.0 function-1.1 function-fast function-lanes3 function-lp eco-source metal-source fast-source lanes3-source lp-source lp-patch-bad clock-gates-bad lp-scripts-bad signoff release-1.0 release-1.1 release-1.0-views release-1.1-views release-1.2-check release-1.3 release-1.3-check release-1.4-check release-1.5-check lanes3-pass lp-pass release-1.0-synth-check release-1.0-place-check signoff-checks signoff-checks-fast signoff-checks-lanes3 signoff-checks-lp spare-groups spare-groups-bad metal-nets-bad ir-maps ir-maps-cases sta-classes-cases views-check views-check-bad pin-map pin-map-cases \
+.PHONY: early bench function function-1.0 function-1.1 function-1.2 function-fast function-lanes3 function-lp eco-source metal-source mend-source fast-source lanes3-source lp-source lp-patch-bad clock-gates-bad lp-scripts-bad signoff release-1.0 release-1.1 release-1.0-views release-1.1-views release-1.2-check release-1.3 release-1.3-check release-1.4-check release-1.5-check release-1.6-check std-pass fast-pass lanes3-pass lp-pass release-1.0-synth-check release-1.0-place-check signoff-checks signoff-checks-std signoff-checks-fast signoff-checks-lanes3 signoff-checks-lp spare-groups spare-groups-bad metal-nets-bad ir-maps ir-maps-cases sta-classes-cases views-check views-check-bad pin-map pin-map-cases frozen-start frozen-start-cases \
   layout-picture-labelled layout-lanes3-picture-labelled ci clean
 
 # SIGN-OFF
 # Constraints and taps of one netlist or DEF, by default the synthesized netlist, for example
 # make early EARLY=build/layout/results/asap7/smilax_bie/base/3_place.def.
-EARLY ?= $(SYNTH_NETLIST)
+EARLY ?= $(SYNTH_STD_NETLIST)
 
 early: $(EARLY)
-	signoff run $(SIGNOFF_CONFIG) --early $(EARLY)
+	signoff run $(SIGNOFF_STD_CONFIG) --early $(EARLY)
 
-bench: $(METAL_SOURCE)/design.json
-	signoff run $(SIGNOFF_METAL_CONFIG) --only lock,design,bench --out build/signoff/bench
+bench: $(MEND_SOURCE)/design.json
+	signoff run $(SIGNOFF_STD_CONFIG) --only lock,design,bench --out build/signoff/bench
 
-# The bench of release 1.2 with its coverage and mutants, as CI runs it, and
-# the same for releases 1.1 and 1.0.
-function: $(METAL_SOURCE)/design.json
-	signoff run $(SIGNOFF_METAL_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
+# The standard part's bench with its coverage and mutants, as CI runs it, and
+# the same for releases 1.2, 1.1 and 1.0 before the mend.
+function: $(MEND_SOURCE)/design.json
+	signoff run $(SIGNOFF_STD_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
+
+function-1.2: $(METAL_SOURCE)/design.json
+	signoff run $(SIGNOFF_METAL_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function_1.2
 
 function-1.1: $(ECO_SOURCE)/design.json
 	signoff run $(SIGNOFF_ECO_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function_1.1
@@ -105,9 +120,21 @@ $(METAL_SOURCE)/design.json: $(ECO_SOURCE)/design.json $(METAL_CHANGE)
 	patch -p1 -F 0 -s -d $(METAL_SOURCE) < $(METAL_CHANGE)
 	sed 's|$(ECO_SOURCE)/|$(METAL_SOURCE)/|g' $(ECO_SOURCE)/design.json > $@
 
+# The copy with the mend, made from release 1.2's copy.
+mend-source: $(MEND_SOURCE)/design.json
+
+$(addprefix $(MEND_SOURCE)/,$(ECO_COPIED)): $(MEND_SOURCE)/design.json ;
+
+$(MEND_SOURCE)/design.json: $(METAL_SOURCE)/design.json $(MEND_CHANGE)
+	rm -rf $(MEND_SOURCE)
+	mkdir -p $(MEND_SOURCE)
+	tar cf - -C $(METAL_SOURCE) $(ECO_COPIED) | tar xf - -C $(MEND_SOURCE)
+	patch -p1 -F 0 -s -d $(MEND_SOURCE) < $(MEND_CHANGE)
+	sed 's|$(METAL_SOURCE)/|$(MEND_SOURCE)/|g' $(METAL_SOURCE)/design.json > $@
+
 fast-source: $(FAST_SOURCE)/design.json
 
-$(FAST_SOURCE)/design.json: $(METAL_SOURCE)/design.json
+$(FAST_SOURCE)/design.json: $(MEND_SOURCE)/design.json
 	mkdir -p $(FAST_SOURCE)
 	python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); \
 	  clocks = [clock for clock in design["clocks"] if clock["port"] == "clk"]; assert len(clocks) == 1; \
@@ -115,29 +142,29 @@ $(FAST_SOURCE)/design.json: $(METAL_SOURCE)/design.json
 	  assert design["flow"]["sdc"] == ["constraints/func.sdc"]; design["flow"]["sdc"] = ["constraints/func_fast.sdc"]; \
 	  json.dump(design, open(sys.argv[2], "w"), indent=2)' $< $@
 
-# The copy with the derivative's change, made from release 1.2's copy.
+# The copy with the derivative's change, made from the mended copy.
 lanes3-source: $(LANES3_SOURCE)/design.json
 
 $(addprefix $(LANES3_SOURCE)/,$(ECO_COPIED)): $(LANES3_SOURCE)/design.json ;
 
-$(LANES3_SOURCE)/design.json: $(METAL_SOURCE)/design.json $(LANES3_CHANGE)
+$(LANES3_SOURCE)/design.json: $(MEND_SOURCE)/design.json $(LANES3_CHANGE)
 	rm -rf $(LANES3_SOURCE)
 	mkdir -p $(LANES3_SOURCE)
-	tar cf - -C $(METAL_SOURCE) $(ECO_COPIED) | tar xf - -C $(LANES3_SOURCE)
-	sed 's|$(METAL_SOURCE)/|$(LANES3_SOURCE)/|g' $(METAL_SOURCE)/design.json > $@
+	tar cf - -C $(MEND_SOURCE) $(ECO_COPIED) | tar xf - -C $(LANES3_SOURCE)
+	sed 's|$(MEND_SOURCE)/|$(LANES3_SOURCE)/|g' $(MEND_SOURCE)/design.json > $@
 	patch -p1 -F 0 -s -d $(LANES3_SOURCE) < $(LANES3_CHANGE)
 
-# The copy with the low-power part's change, made from release 1.2's copy.
+# The copy with the low-power part's change, made from the mended copy.
 lp-source: $(LP_SOURCE)/design.json
 
 $(addprefix $(LP_SOURCE)/,$(ECO_COPIED)): $(LP_SOURCE)/design.json ;
 
-$(LP_SOURCE)/design.json: $(METAL_SOURCE)/design.json $(LP_CHANGE) scripts/patch_scope.py
+$(LP_SOURCE)/design.json: $(MEND_SOURCE)/design.json $(LP_CHANGE) scripts/patch_scope.py
 	python3 scripts/patch_scope.py $(LP_CHANGE) rtl/
 	rm -rf $(LP_SOURCE)
 	mkdir -p $(LP_SOURCE)
-	tar cf - -C $(METAL_SOURCE) $(ECO_COPIED) | tar xf - -C $(LP_SOURCE)
-	sed 's|$(METAL_SOURCE)/|$(LP_SOURCE)/|g' $(METAL_SOURCE)/design.json > $@
+	tar cf - -C $(MEND_SOURCE) $(ECO_COPIED) | tar xf - -C $(LP_SOURCE)
+	sed 's|$(MEND_SOURCE)/|$(LP_SOURCE)/|g' $(MEND_SOURCE)/design.json > $@
 	patch -p1 -F 0 -s -d $(LP_SOURCE) < $(LP_CHANGE)
 
 # The scope check must fail on a patch that also touches the bench.
@@ -179,34 +206,48 @@ function-lanes3: $(LANES3_SOURCE)/design.json
 function-fast: $(FAST_SOURCE)/design.json
 	signoff run $(SIGNOFF_FAST_CONFIG) --only lock,design,bench --out build/signoff/function_fast
 
-# Every result from a clean checkout: release 1.0's layout to GDS with its
-# repair on sign-off's parasitics (the ECO's start, checked byte for byte
-# against run r8), the synthesis of the changed RTL, the functional ECO and
-# spare cells on release 1.0's layout, the repair of the ECO on sign-off's
-# parasitics, the hand-off views on sign-off's parasitics of the result, the
-# whole sign-off of release 1.1, the netlist simulations, the layout targets and
-# the drop maps. The own runs go on after a failed sign-off, and the target
-# fails if any failed. SIGNOFF_RECORD=--record writes the run's figures into
-# runs/signoff.csv.
+# Every result from a clean checkout: each of the four parts from its own
+# synthesis of the mended RTL to its views, then the whole sign-off of each,
+# one at a time, with each part's own runs beside them (signoff-checks). The
+# own runs go on after a failed sign-off, and the target fails if any failed.
+# SIGNOFF_RECORD=--record writes the runs' figures into runs/signoff.csv.
+# The layouts of releases 1.0 to 1.5 and the ECOs of releases 1.1 and 1.2 are
+# no longer built here; their targets stay (release-1.0, release-1.1,
+# layout-metal, release-1.2-check to release-1.5-check).
 SIGNOFF_RECORD ?=
 
 signoff:
-	$(MAKE) release-1.0
-	$(MAKE) release-1.1
-	$(MAKE) synth-metal
-	$(MAKE) layout-metal
-	signoff run $(SIGNOFF_METAL_CONFIG) --only parasitics --out build/signoff/views
-	$(MAKE) layout-views layout-picture-routed layout-picture-labelled
-	$(MAKE) release-1.3
+	$(MAKE) std-pass
+	$(MAKE) fast-pass
 	$(MAKE) lanes3-pass
 	$(MAKE) lp-pass
 	$(MAKE) signoff-checks
+	$(MAKE) release-1.6-check
+
+# RELEASE 1.6: THE STANDARD PART
+# From its own synthesis: placed and judged, tree and global route judged,
+# routed to GDS, repaired on sign-off's parasitics, its pictures, and its views
+# on sign-off's parasitics of the result, all in variant std on eight threads.
+std-pass:
+	$(MAKE) synth-std
+	$(MAKE) layout-std-place LAYOUT_THREADS=8
+	$(MAKE) layout-std-grt LAYOUT_THREADS=8
+	$(MAKE) layout-std-route LAYOUT_THREADS=8
+	signoff run $(SIGNOFF_STD_CONFIG) --only parasitics --out $(dir $(STD_ECO_PARASITICS))
+	$(MAKE) layout-std-eco LAYOUT_THREADS=8
+	$(MAKE) layout-std-pictures
+	$(MAKE) layout-picture-labelled LAYOUT_VARIANT=std LABELLED_PICTURE=$(STD_RUNS)/layout_labelled.png
+	signoff run $(SIGNOFF_STD_CONFIG) --only parasitics --out $(dir $(STD_VIEW_PARASITICS))
+	$(MAKE) layout-std-views LAYOUT_THREADS=8
 
 # RELEASE 1.3
 # The speed grade from its own synthesis: placed and judged, tree and global
 # route judged, routed to GDS, repaired on sign-off's parasitics, and its views
-# on sign-off's parasitics of the result.
-release-1.3:
+# on sign-off's parasitics of the result. Since release 1.6 it is built from
+# the mended copy.
+release-1.3: fast-pass
+
+fast-pass:
 	$(MAKE) synth-fast $(FAST_SOURCE)/design.json
 	$(MAKE) layout-fast-place
 	$(MAKE) layout-fast-grt
@@ -285,6 +326,11 @@ release-1.4-check:
 release-1.5-check:
 	cd $(LAYOUT_LP_RESULTS) && sha256sum -c $(CURDIR)/release/1.5/layout.sha256
 
+# Release 1.6's four layouts against the signed-off ones.
+release-1.6-check:
+	for part in std fast lanes3 lp; do \
+	  ( cd $(LAYOUT_WORK)/results/asap7/smilax_bie/$$part && sha256sum -c $(CURDIR)/release/1.6/$$part.sha256 ) || exit 1; done
+
 # Each release's hand-off views, rebuilt from its own layout, and its own
 # configuration's check of the committed ones. Release 1.0's abstract leaves M1
 # to M6 open between the pins, which the read-back check of later releases
@@ -307,14 +353,17 @@ release-1.0-synth-check:
 release-1.0-place-check:
 	cd $(ECO_START) && grep ' 3_place.def$$' $(CURDIR)/release/1.0/layout.sha256 | sha256sum -c
 
-# Both parts: release 1.2's standard part and release 1.3's fast one, each
-# with the whole sign-off, the netlist runs, the scan shift of every chain, the
-# target check, the drop maps and the spare groups. The fast part's drop maps
+# The four parts, each with the whole sign-off, the netlist runs, the scan
+# shift of every chain, the target check, the drop maps and the spare groups;
+# the standard part also with the wrapper bench. The fast part's drop maps
 # take every current 1.05 times for the clock (scripts/ir_maps.py).
+STD_CHECKS = LAYOUT_VARIANT=std NETSIM_WORK=build/netsim_std IR_FOLDER=build/signoff/smilax_bie_std/ir \
+  IR_MAPS=$(STD_RUNS) SPARE_GROUPS_TABLE=$(STD_RUNS)/spare_groups.csv
+
 FAST_CHECKS = LAYOUT_VARIANT=fast NETSIM_WORK=build/netsim_fast IR_FOLDER=build/signoff/smilax_bie_fast/ir \
   IR_MAPS=$(FAST_RUNS) IR_ARGS="--clock-scale 1.05" SPARE_GROUPS_TABLE=$(FAST_RUNS)/spare_groups.csv
 
-# In make signoff the three parts' own runs that read only the layout go
+# In make signoff the four parts' own runs that read only the layout go
 # beside the whole sign-offs, which run one at a time, and each part's drop
 # maps follow its sign-off. Each part's own runs log into OWN_RUNS.
 OWN_RUNS = build/own_runs
@@ -322,37 +371,44 @@ OWN_RUNS = build/own_runs
 signoff-checks:
 	rm -rf $(OWN_RUNS) && mkdir -p $(OWN_RUNS)
 	status=0; \
-	{ $(MAKE) -k netsim check-targets bench-probes spare-groups > $(OWN_RUNS)/metal.log 2>&1; \
-	  echo $$? > $(OWN_RUNS)/metal.status; } & \
+	{ $(MAKE) -k netsim check-targets bench-probes spare-groups $(STD_CHECKS) > $(OWN_RUNS)/std.log 2>&1; \
+	  echo $$? > $(OWN_RUNS)/std.status; } & \
 	{ $(MAKE) -k netsim check-targets spare-groups $(FAST_CHECKS) > $(OWN_RUNS)/fast.log 2>&1; \
 	  echo $$? > $(OWN_RUNS)/fast.status; } & \
 	{ $(MAKE) -k netsim check-targets spare-groups $(LANES3_CHECKS) > $(OWN_RUNS)/lanes3.log 2>&1; \
 	  echo $$? > $(OWN_RUNS)/lanes3.status; } & \
 	{ $(MAKE) -k netsim check-targets spare-groups $(LP_CHECKS) > $(OWN_RUNS)/lp.log 2>&1; \
 	  echo $$? > $(OWN_RUNS)/lp.status; } & \
-	signoff run $(SIGNOFF_METAL_CONFIG) $(SIGNOFF_RECORD) || status=1; \
-	$(MAKE) ir-maps || status=1; \
-	cp runs/ir_VDD.png runs/ir_VDD_SW.png runs/ir_VSS.png $(LAYOUT_VIEWS)/ || status=1; \
+	signoff run $(SIGNOFF_STD_CONFIG) $(SIGNOFF_RECORD) || status=1; \
+	$(MAKE) ir-maps layout-scan-enable layout-scan-enable-bad $(STD_CHECKS) || status=1; \
+	cp $(STD_RUNS)/ir_VDD.png $(STD_RUNS)/ir_VDD_SW.png $(STD_RUNS)/ir_VSS.png $(STD_VIEWS)/ || status=1; \
 	signoff run $(SIGNOFF_FAST_CONFIG) $(SIGNOFF_RECORD) || status=1; \
-	$(MAKE) ir-maps $(FAST_CHECKS) || status=1; \
+	$(MAKE) ir-maps layout-scan-enable $(FAST_CHECKS) || status=1; \
 	cp $(FAST_RUNS)/ir_VDD.png $(FAST_RUNS)/ir_VDD_SW.png $(FAST_RUNS)/ir_VSS.png $(FAST_VIEWS)/ || status=1; \
 	signoff run $(SIGNOFF_LANES3_CONFIG) $(SIGNOFF_RECORD) || status=1; \
-	$(MAKE) ir-maps $(LANES3_CHECKS) || status=1; \
+	$(MAKE) ir-maps layout-scan-enable $(LANES3_CHECKS) || status=1; \
 	cp runs/lanes3/ir_VDD.png runs/lanes3/ir_VDD_SW.png runs/lanes3/ir_VSS.png build/views_lanes3/ || status=1; \
 	signoff run $(SIGNOFF_LP_CONFIG) $(SIGNOFF_RECORD) || status=1; \
-	$(MAKE) ir-maps power-report $(LP_CHECKS) CONFIG=$(SIGNOFF_LP_CONFIG) || status=1; \
+	$(MAKE) ir-maps power-report layout-scan-enable $(LP_CHECKS) CONFIG=$(SIGNOFF_LP_CONFIG) || status=1; \
 	cp $(LP_RUNS)/ir_VDD.png $(LP_RUNS)/ir_VDD_SW.png $(LP_RUNS)/ir_VSS.png $(LP_VIEWS)/ || status=1; \
 	wait; \
-	for part in metal fast lanes3 lp; do \
+	for part in std fast lanes3 lp; do \
 	  echo "=== own runs of $$part"; tail -n 60 $(OWN_RUNS)/$$part.log; \
 	  [ "$$(cat $(OWN_RUNS)/$$part.status 2> /dev/null)" = 0 ] || { echo "own runs of $$part FAILED"; status=1; }; \
 	done; \
 	exit $$status
 
+signoff-checks-std:
+	status=0; \
+	signoff run $(SIGNOFF_STD_CONFIG) $(SIGNOFF_RECORD) || status=1; \
+	$(MAKE) -k netsim check-targets ir-maps spare-groups bench-probes layout-scan-enable layout-scan-enable-bad $(STD_CHECKS) || status=1; \
+	cp $(STD_RUNS)/ir_VDD.png $(STD_RUNS)/ir_VDD_SW.png $(STD_RUNS)/ir_VSS.png $(STD_VIEWS)/ || status=1; \
+	exit $$status
+
 signoff-checks-fast:
 	status=0; \
 	signoff run $(SIGNOFF_FAST_CONFIG) $(SIGNOFF_RECORD) || status=1; \
-	$(MAKE) -k netsim check-targets ir-maps spare-groups $(FAST_CHECKS) || status=1; \
+	$(MAKE) -k netsim check-targets ir-maps spare-groups layout-scan-enable $(FAST_CHECKS) || status=1; \
 	cp $(FAST_RUNS)/ir_VDD.png $(FAST_RUNS)/ir_VDD_SW.png $(FAST_RUNS)/ir_VSS.png $(FAST_VIEWS)/ || status=1; \
 	exit $$status
 
@@ -365,7 +421,7 @@ LP_CHECKS = LAYOUT_VARIANT=lp NETSIM_WORK=build/netsim_lp IR_FOLDER=build/signof
 signoff-checks-lp:
 	status=0; \
 	signoff run $(SIGNOFF_LP_CONFIG) $(SIGNOFF_RECORD) || status=1; \
-	$(MAKE) -k netsim check-targets ir-maps spare-groups power-report $(LP_CHECKS) CONFIG=$(SIGNOFF_LP_CONFIG) || status=1; \
+	$(MAKE) -k netsim check-targets ir-maps spare-groups power-report layout-scan-enable $(LP_CHECKS) CONFIG=$(SIGNOFF_LP_CONFIG) || status=1; \
 	cp $(LP_RUNS)/ir_VDD.png $(LP_RUNS)/ir_VDD_SW.png $(LP_RUNS)/ir_VSS.png $(LP_VIEWS)/ || status=1; \
 	exit $$status
 
@@ -377,7 +433,7 @@ LANES3_CHECKS = LAYOUT_VARIANT=lanes3 NETSIM_WORK=build/netsim_lanes3 IR_FOLDER=
 signoff-checks-lanes3:
 	status=0; \
 	signoff run $(SIGNOFF_LANES3_CONFIG) $(SIGNOFF_RECORD) || status=1; \
-	$(MAKE) -k netsim check-targets ir-maps spare-groups $(LANES3_CHECKS) || status=1; \
+	$(MAKE) -k netsim check-targets ir-maps spare-groups layout-scan-enable $(LANES3_CHECKS) || status=1; \
 	cp runs/lanes3/ir_VDD.png runs/lanes3/ir_VDD_SW.png runs/lanes3/ir_VSS.png build/views_lanes3/ || status=1; \
 	exit $$status
 
@@ -416,7 +472,7 @@ sta-classes-cases:
 
 # DROP MAPS
 # One picture a supply from sign-off's drop analysis, into runs/.
-IR_FOLDER ?= build/signoff/smilax_bie_metal/ir
+IR_FOLDER ?= build/signoff/smilax_bie_std/ir
 IR_MAPS ?= runs
 IR_ARGS ?=
 
@@ -441,17 +497,17 @@ ir-maps-cases:
 # pin and on one with an opening in M3.
 VIEWS_BAD ?= build/views_committed_bad
 
-views-check: $(SYNTH_NETLIST)
-	VIEW_NETLIST=$(SYNTH_NETLIST) VIEW_ABSTRACT=views/smilax_bie.lef VIEW_LIBERTY="$(wildcard views/*.lib)" $(VIEW_CHECK)
+views-check: $(SYNTH_STD_NETLIST)
+	VIEW_NETLIST=$(SYNTH_STD_NETLIST) VIEW_ABSTRACT=views/smilax_bie.lef VIEW_LIBERTY="$(wildcard views/*.lib)" $(VIEW_CHECK)
 
-views-check-bad: $(SYNTH_NETLIST)
+views-check-bad: $(SYNTH_STD_NETLIST)
 	mkdir -p $(VIEWS_BAD)
 	sed -f tests/cases/views_lef_pin_removed.sed views/smilax_bie.lef > $(VIEWS_BAD)/smilax_bie.lef
-	! VIEW_NETLIST=$(SYNTH_NETLIST) VIEW_ABSTRACT=$(VIEWS_BAD)/smilax_bie.lef VIEW_LIBERTY=views/smilax_bie_ss.lib \
+	! VIEW_NETLIST=$(SYNTH_STD_NETLIST) VIEW_ABSTRACT=$(VIEWS_BAD)/smilax_bie.lef VIEW_LIBERTY=views/smilax_bie_ss.lib \
 	  $(VIEW_CHECK) > $(VIEWS_BAD)/lef.log
 	grep 'port desc_a_valid (input) is missing' $(VIEWS_BAD)/lef.log
 	sed -f tests/cases/views_lef_m3_opening.sed views/smilax_bie.lef > $(VIEWS_BAD)/smilax_bie_m3_opening.lef
-	! VIEW_NETLIST=$(SYNTH_NETLIST) VIEW_ABSTRACT=$(VIEWS_BAD)/smilax_bie_m3_opening.lef VIEW_LIBERTY=views/smilax_bie_ss.lib \
+	! VIEW_NETLIST=$(SYNTH_STD_NETLIST) VIEW_ABSTRACT=$(VIEWS_BAD)/smilax_bie_m3_opening.lef VIEW_LIBERTY=views/smilax_bie_ss.lib \
 	  $(VIEW_CHECK) > $(VIEWS_BAD)/m3_opening.log
 	grep -F 'M3 is open from (120.000, 100.000) to (121.000, 101.000), away from every pin' $(VIEWS_BAD)/m3_opening.log
 
@@ -473,6 +529,25 @@ pin-map-cases:
 	grep 'FAIL .* has no PIN sections' $(PIN_MAP_CASES)/no_pins.log
 	python3 scripts/pin_map.py tests/cases/pin_map_bad_pin.lef > $(PIN_MAP_CASES)/bad_pin.log; test $$? -eq 1
 	grep 'FAIL line 24: unparsed line in PIN data\[0\]' $(PIN_MAP_CASES)/bad_pin.log
+
+# FROZEN START
+# The outline, rows, placed cells and pins of layout r10, without fill or
+# wires, which the standard, fast and low-power parts keep, as the start of
+# their configurations' [frozen] tables. Made once from r10's final DEF (make
+# release-1.0 release-1.1 layout-metal at commit c77aa18); the script must fail
+# on a DEF without pins.
+R10_DEF ?= $(LAYOUT_WORK)/results/asap7/smilax_bie/metal/6_final.def
+
+frozen-start:
+	python3 scripts/frozen_start.py $(R10_DEF) release/1.2/r10_start.def
+
+frozen-start-cases:
+	mkdir -p build/frozen_cases
+	python3 scripts/frozen_start.py tests/cases/frozen_start_small.def build/frozen_cases/small.def
+	diff <(grep -v '^#' build/frozen_cases/small.def) tests/cases/frozen_start_small.expected
+	! python3 scripts/frozen_start.py tests/cases/frozen_start_no_pins.def build/frozen_cases/no_pins.def \
+	  2> build/frozen_cases/no_pins.log
+	grep -q 'FAIL tests/cases/frozen_start_no_pins.def: no PINS section' build/frozen_cases/no_pins.log
 
 # LABELLED PICTURE
 # The SRAMs, the pipe-B fence, the clamp column and the pin groups of the final

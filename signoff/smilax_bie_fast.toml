@@ -18,7 +18,7 @@ gds = "build/layout/results/asap7/smilax_bie/fast/6_final.gds"
 # SAME SLOT
 # The chip's top level takes the fast part in release 1.2's slot.
 [frozen]
-start = "build/layout/results/asap7/smilax_bie/metal/6_final.def"
+start = "release/1.2/r10_start.def"   # layout r10's outline and pins
 keep = ["ports", "pins", "pin_order", "outline"]
 reason = "the speed grade takes release 1.2's slot in the chip: the same ports, pins, pin order and outline as layout r10, with new cells and wires inside"
 
