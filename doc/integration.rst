@@ -377,8 +377,11 @@ Each pipe has a March C- engine for its five SRAMs, run through AHB-Lite:
 
 #. With ``rst_n`` asserted or both pipes idle, set ``mbist_mode`` to 1, with
    ``test_mode`` and ``scan_en`` at 0. The descriptor links then stay not
-   ready, and accesses to the pipe blocks answer ERROR.
-#. To test pipe B, bring it to ``RUN`` as in Power sequence.
+   ready, and accesses to the pipe blocks answer ERROR, except a table access
+   whose SRAM cycle came before the rise.
+#. To test pipe B, bring it to ``RUN`` as in Power sequence. Clearing
+   ``POWER_CTRL.ON`` cuts a memory test of pipe B, since ``DRAIN`` does not
+   wait for it. Pipe B's status bits then read 0.
 #. Write ``BIST_CTRL``: bit 0 starts pipe A, bit 1 pipe B. The write answers
    ERROR outside ``mbist``, and for pipe B while it is not in ``RUN``.
 #. The write clears the named pipe's done, pass and failing bits in the cycle
@@ -618,9 +621,9 @@ Software and the bus
 - Bitmap bank 2 is at pipe offsets 0xA000 to 0xBFFF, below banks 0 and 1 at
   0xC000 and 0xE000. ``haddr`` stays 18 bits, so the chip's AHB decode is
   release 1.2's.
-- ``hrdata`` is 0 in the data phase of every table write (pipe offsets 0x4000
-  and up), whatever the response, so no table data is seen on the bus during
-  a write.
+- ``hrdata`` is 0 in the OKAY cycle of a table write (pipe offsets 0x4000 and
+  up). In the other cycles of a write it has no defined value and can show the
+  data of the transfer before.
 - A table write cut by a core reset can answer ERROR although pipe A's SRAM
   holds the new entry (review row R38). The write is performed once, before
   the reset, and never replayed. Software that sees ERROR on a table write

@@ -92,7 +92,7 @@ Ports
      - in
      - 1
      -
-     - scan test; clock gates pass the clock, the clamp register holds
+     - scan test; clock gates pass the clock, only ``rst_n`` changes the clamp register
    * - ``scan_en``
      - in
      - 1
@@ -136,16 +136,18 @@ both high. ``desc_p_ready`` comes from a register and is low:
 
 - in the cycle after each handshake, so a pipe takes at most one descriptor
   every second cycle,
-- while the pipe's enable bit (``PIPE_ENABLE``) is clear, and up to two cycles
-  after it is set,
-- while ``mbist_mode`` is 1,
+- from the cycle after the pipe's enable bit (``PIPE_ENABLE``) is cleared until
+  up to two cycles after it is set,
+- while ``mbist_mode`` is 1, which gates the register's output without a clock
+  edge,
 - while the pipe holds ``PACKET_SLOTS`` = 4 packets that the walker has not
   finished,
 - while the pipe is in reset, without waiting for a clock edge, and while pipe B
   is isolated.
 
 The classifier may hold ``desc_p_valid`` and the fields for any number of
-cycles. A descriptor is taken exactly once.
+cycles, and may lower ``desc_p_valid`` before the handshake, in which case the
+descriptor is not taken. A descriptor is taken exactly once.
 
 Processing
 ----------
@@ -277,12 +279,15 @@ the cycle in which the descriptor's flow entry is read, and that one value
 decides the descriptor whole. A write of ``PIPE_ENABLE`` changes the pass bits
 in one core cycle, the cycle after the register command reaches the global
 registers, which lies between the address phase of its AHB transfer and the
-OKAY. A descriptor whose second cycle after the handshake comes before that
-change follows the old value, and one whose second cycle comes at or after it
-follows the new one. Seen from the bus, a descriptor taken two or more cycles
-before the address phase follows the old value, one taken in or after the cycle
-of the OKAY follows the new value, and one taken in between follows one of the
-two. Either way it is counted once, in the counters of the value it followed.
+OKAY. The same write changes the enable bits in that cycle, and ``desc_p_ready``
+is low from the next, so a pipe whose enable bit is cleared can still take a
+descriptor in the cycle of the change. A descriptor whose second cycle after the
+handshake comes before that change follows the old value, and one whose second
+cycle comes at or after it follows the new one. Seen from the bus, a descriptor
+taken two or more cycles before the address phase follows the old value, one
+taken in or after the cycle of the OKAY follows the new value, and one taken in
+between follows one of the two. Either way it is counted once, in the counters
+of the value it followed.
 
 The pass bits are written at any time, ``PASS_EXPIRED_B`` also while pipe B is
 off, and read back as written. Only ``rst_n`` clears them. Pipe B's turn-off and
@@ -313,18 +318,19 @@ The subordinate takes 32-bit transfers (``hsize`` = 2) at word-aligned
 addresses. ``hburst`` and ``hprot`` are ignored, and each beat of a burst is a
 transfer of its own. A transfer with another size or an unaligned address ends
 with an ERROR response. Every other transfer inserts wait states while it
-crosses into the core clock and back, typically 4 to 6 ``hclk`` cycles, and ends
-with OKAY or ERROR. ERROR takes the usual two cycles. A transfer that ends
-with ERROR has no effect, except a table write cut by a core reset (section
-Resets). An IDLE or BUSY transfer with ``hsel`` high gets a
-zero-wait OKAY.
+crosses into the core clock and back, typically 5 to 9 ``hclk`` cycles (table
+reads 7 to 8), and ends with OKAY or ERROR. ERROR takes the usual two cycles. A
+transfer that ends with ERROR has no effect, except a table write cut by a core
+reset (section Resets) and a commit that finds a word missing or is cut by the
+memory test, which starts the staging over (section Table access). An IDLE or
+BUSY transfer with ``hsel`` high gets a zero-wait OKAY.
 
 ``hreadyout`` is low while the AHB domain is in reset. A transfer whose address
 phase completes while the AHB domain is still in internal reset (up to two
 ``hclk`` cycles after ``hresetn`` rises) is captured, held in wait states, and
-performed once the reset has ended. The interconnect must therefore drive
-``hready`` from the subordinate that owns the data phase, and high while no
-subordinate does.
+performed once the reset has ended, unless a core reset refuses it (section
+Resets). The interconnect must therefore drive ``hready`` from the subordinate
+that owns the data phase, and high while no subordinate does.
 
 Address map
 -----------
@@ -332,11 +338,11 @@ Address map
 ``haddr[17:16]`` selects the block: 0 the global registers, 1 pipe A, 2 pipe B.
 Block 3 and every address not listed below answer ERROR, as do a write to a
 read-only register and the counters of lanes at or above ``LANES``. A read of a
-write-only register returns 0 with OKAY. ``hrdata`` is 0 in the data phase
-of a table write (pipe offsets 0x4000 and up), whatever its response, so no
-table data is seen on a write. The pipe block holds two bitmap
-banks from 0xC000; the three-lane derivative places its third bank below them
-(section Three-lane derivative).
+write-only register returns 0 with OKAY. ``hrdata`` is 0 in the OKAY cycle of a
+table write (pipe offsets 0x4000 and up). In the other cycles of a write it has
+no defined value and can show the data of the transfer before. The pipe block
+holds two bitmap banks from 0xC000; the three-lane derivative places its third
+bank below them (section Three-lane derivative).
 
 Global registers
 ~~~~~~~~~~~~~~~~
@@ -355,7 +361,7 @@ Global registers
    * - 0x004
      - ``PIPE_ENABLE``
      - RW
-     - bit 0 pipe A, bit 1 pipe B; bit 1 can be set only while pipe B is on; bit 4 ``PASS_EXPIRED_A``, bit 5 ``PASS_EXPIRED_B``: the pipe's expired descriptors pass, set at any time
+     - bit 0 pipe A, bit 1 pipe B; bit 1 can be set only while pipe B is on (a write while pipe B is not in ``RUN`` answers OKAY and leaves bit 1 at 0); bit 4 ``PASS_EXPIRED_A``, bit 5 ``PASS_EXPIRED_B``: the pipe's expired descriptors pass, set at any time
    * - 0x008
      - ``POWER_CTRL``
      - RW
@@ -486,14 +492,14 @@ Table access
 ------------
 
 Writes to a table of several words are assembled in one staging register, which
-records the pipe, table and entry and which of the entry's words were written.
-A write to another entry than the one staged starts over for that entry. The
-write of the entry's last word commits the entry to the SRAM in one cycle if
-every word was written, and answers OKAY once it is done. If a word is missing,
-that write answers ERROR and nothing is committed. Either way the staging starts
-over. A BIFT word is committed by its own write. Reads, BIFT writes and register
-writes never touch the staging, and only ``rst_n`` clears it, so a staged entry
-of pipe B survives pipe B's reset.
+records the pipe, table and entry and which of the entry's words were written. A
+write to another entry than the one staged starts over for that entry. The write
+of the entry's last word commits the entry to the SRAM in one cycle if every
+word was written, and answers OKAY once it is done. If a word is missing, that
+write answers ERROR and nothing is committed. Whatever the outcome, the staging
+starts over. A BIFT word is committed by its own write. Reads, BIFT writes and
+register writes never touch the staging, and only ``rst_n`` clears it, so a
+staged entry of pipe B survives pipe B's reset.
 
 A read of word 0 of an entry, or of an entry other than the one that the pipe's
 read buffer holds, reads the whole entry from the SRAM into the read buffer. A
@@ -504,7 +510,9 @@ Table accesses use the SRAM cycles that the pipe leaves free. The flow lookup an
 the walker use their SRAMs at most every second cycle, so an access to the flow,
 set-list or BIFT table waits at most two cycles and costs no traffic. A bitmap
 commit or row read takes its lane's bank for one cycle, in which the lane issues
-no copy, so it costs that lane one copy slot at full load.
+no copy, so it costs that lane one copy slot at full load. At full load the slot
+is not made up, so once that lane's entry queue is full the walker waits for it,
+and each further access costs the pipe one cycle, one slot on every lane.
 
 A commit and a lookup of the same entry are never mixed: a lookup that reads the
 SRAM before the commit's cycle sees the old entry, and one that reads it later
@@ -612,7 +620,7 @@ Resets
      - the core domain, traffic and tables
      - an access that the core has taken is performed but not acknowledged; later transfers are not affected by it
    * - pipe B (``STOP`` to ``OPEN``)
-     - pipe B, its counters, its read buffer
+     - pipe B, its counters, its read buffer and its BIST status
      - pipe A, ``FORCED_DROPS``, the pass bits
      - see pipe-B power
 
@@ -620,17 +628,19 @@ While ``rst_n`` is asserted, every AHB transfer ends with ERROR. A transfer that
 the core had completed before ``rst_n`` fell still ends with OKAY when its
 response reaches the AHB side after the fall, with one exception. The core
 clears its response registers and its acknowledge at the first ``clk`` edge
-after the fall, so a table write whose SRAM cycle ends at that edge or up to
-one ``hclk`` period before it can end with ERROR although pipe A's SRAM holds
-the new entry. Such a write is performed once, before the reset, and never
-replayed after it; a write that the core had not begun by the first edge has
-no effect. Software that sees ERROR on a table write around a core reset
-writes the entry again. The core-reset status reaches the
-AHB domain through a synchronizer and clears two to five ``hclk`` cycles after
-``rst_n`` rises. A transfer whose address phase is in the first ``hclk`` cycle
-after ``rst_n`` rises therefore ends with ERROR, one in the second to fifth
-cycle ends with ERROR or is performed, depending on the phase of the clocks,
-and one from the sixth cycle on is performed. The
+after the fall, so a table write whose SRAM cycle ends at that edge or up to one
+``hclk`` period before it can end with ERROR although pipe A's SRAM holds the
+new entry. Such a write is performed once, before the reset, and never replayed
+after it; a write that the core had not begun by the first edge has no effect.
+Software that sees ERROR on a table write around a core reset writes the entry
+again. The core-reset status reaches the AHB domain through a synchronizer and
+clears two to five ``hclk`` cycles after ``rst_n`` rises. A transfer whose
+address phase is in the first ``hclk`` cycle after ``rst_n`` rises therefore
+ends with ERROR, one in the second to fifth cycle ends with ERROR or is
+performed, depending on the phase of the clocks, and one from the sixth cycle on
+is performed. These counts hold at the rated clocks (``clk`` 800 to 840 ps,
+``hclk`` 2.5 ns). A transfer captured during the AHB domain's internal reset
+follows these rules as if its address phase completed when that reset ends. The
 descriptor and copy links are low from the assertion of ``rst_n`` and
 ``desc_p_ready`` rises no earlier than two cycles after ``PIPE_ENABLE`` is set.
 
@@ -678,16 +688,19 @@ Memory test
 ~~~~~~~~~~~
 
 In ``mbist`` the BIST engines own every SRAM port, the descriptor links are not
-ready, and accesses to the pipe blocks answer ERROR; the global registers stay
-reachable. A write of ``BIST_CTRL`` starts the March C- test of the named pipes'
-five SRAMs. It answers ERROR outside ``mbist`` and for pipe B while pipe B is not
-in ``RUN``. The test takes about 20,500 core cycles and destroys the tables'
-contents. ``BIST_STATUS`` shows done once it ends, pass if every SRAM read back
-every pattern, and one failing bit per SRAM (0 flow, 1 set list, 2 BIFT, 3 and 4
-the bitmap banks of lanes 0 and 1). A write of ``BIST_CTRL`` clears the named
-pipe's done, pass and failing bits in the cycle it is taken, also while that
-pipe's test still runs, which it then restarts. They stay clear until the new
-test ends, so ``BIST_STATUS`` is defined in every cycle.
+ready, and accesses to the pipe blocks answer ERROR, except a table access whose
+SRAM cycle came before ``mbist_mode`` rose (section Where requests meet). The
+global registers stay reachable. A write of ``BIST_CTRL`` starts the March C-
+test of the named pipes' five SRAMs. It answers ERROR outside ``mbist`` and for
+pipe B while pipe B is not in ``RUN``. The test takes about 20,500 core cycles
+and destroys the tables' contents. ``BIST_STATUS`` shows done once it ends, pass
+if every SRAM read back every pattern, and one failing bit per SRAM (0 flow, 1
+set list, 2 BIFT, 3 and 4 the bitmap banks of lanes 0 and 1). A write of
+``BIST_CTRL`` clears the named pipe's done, pass and failing bits in the cycle
+it is taken, also while that pipe's test still runs, which it then restarts.
+They stay clear until the new test ends, so ``BIST_STATUS`` is defined in every
+cycle. Clearing ``POWER_CTRL.ON`` cuts a memory test of pipe B, since ``DRAIN``
+does not wait for it. Pipe B's status bits then read 0.
 
 Scan
 ~~~~
@@ -696,12 +709,12 @@ Three sets of chains, one per scan island: the always-on core flops on ``clk``
 (pipe A included) on ``scan_ao``, pipe B on ``scan_b``, and the AHB domain on
 ``hclk`` on ``scan_h``. No chain crosses a power domain or a clock. Reset and
 clock-domain synchronizers and the clamp register are not scanned. While
-``test_mode`` is 1 the clamp register holds its value, so shifting cannot open
-the clamps, and ``test_b_open`` opens only the clamps of ``scan_b_out``. Each
-chain leaves through an AND cell that only ``test_mode`` opens, so the scan
-outputs read 0 in functional mode whatever the chains' last flops hold; the
-clamps of ``scan_b_out`` open only with ``test_mode`` and either the clamp
-register or ``test_b_open``.
+``test_mode`` is 1 the clamp register holds its value, except that ``rst_n``
+still closes it. Shifting therefore cannot open the clamps, and ``test_b_open``
+opens only the clamps of ``scan_b_out``. Each chain leaves through an AND cell
+that only ``test_mode`` opens, so the scan outputs read 0 in functional mode
+whatever the chains' last flops hold; the clamps of ``scan_b_out`` open only
+with ``test_mode`` and either the clamp register or ``test_b_open``.
 
 Where requests meet
 -------------------
@@ -722,7 +735,7 @@ Where requests meet
    * - ``DRAIN`` write and packets in flight
      - packets taken before the write are tracked, later ones are not
    * - AHB access and BIST
-     - pipe blocks answer ERROR in ``mbist``; ``BIST_STATUS`` reads at any time
+     - pipe blocks answer ERROR in ``mbist``. A table access still waiting for its SRAM cycle when ``mbist_mode`` rises ends with ERROR and writes or reads nothing, and one whose SRAM cycle came first ends with OKAY (a read returns its data). ``BIST_STATUS`` reads at any time.
    * - power-off and traffic in flight
      - packets finish, or are discarded and counted with ``FORCE``; no descriptor is taken after the second cycle of ``DRAIN``
    * - AHB transfer pending across ``rst_n``

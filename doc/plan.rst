@@ -247,11 +247,13 @@ A reset of one domain alone:
 - ``rst_n`` resets both pipes, the registers, the core side of the bridge and
   the power sequencer, which returns pipe B to ``OFF``. SRAM contents of pipe A
   stay. A pending AHB transfer ends with ERROR.
-- ``hresetn`` resets the AHB subordinate and the AHB side of the bridge. Traffic
+- ``hresetn`` resets the AHB subordinate and the AHB side of the bridge, but
+  not its copy of the core-reset flag, which always follows the core. Traffic
   and tables are untouched. The address phase flops are not reset, so a transfer
-  issued while the internal reset is still asserted is captured and performed.
-- Pipe B's reset follows the sequencer and ``rst_n``. It clears pipe B and its
-  counters and read buffer. ``FORCED_DROPS`` is always-on and stays.
+  issued while the internal reset is still asserted is captured, and performed
+  once that reset ends unless the core-reset flag ends it with ERROR.
+- Pipe B's reset follows the sequencer and ``rst_n``. It clears pipe B, its
+  counters, its read buffer and its BIST status. ``FORCED_DROPS`` is always-on and stays.
 
 Modes
 -----
@@ -299,7 +301,8 @@ feeds no port or always-on register that takes it. The assertion runs in a
 wrapper around the bench (``make bench-probes``), since it reads the design's
 own signals. In ``mbist``
 the BIST engines own every SRAM port, the descriptor links are not ready, and AHB
-reaches only the global registers, power control and BIST included.
+reaches only the global registers, power control and BIST included; a table
+access still waiting for its SRAM cycle then ends with ERROR.
 
 Pipe-B power domain
 -------------------
@@ -311,7 +314,7 @@ passes one AND clamp in ``u_iso_b`` on VDD, 826 clamps in all. The clamps of the
 data outputs share one enable, the clamp register in ``u_power``. It is a
 non-scan flop with an asynchronous reset to isolated from the core reset, and
 it loads only while ``test_mode`` is 0, so it is defined from power-on and keeps
-its value through any scan test. The scan-output clamps are also opened by
+its value through any scan shift. The scan-output clamps are also opened by
 ``test_b_open`` while ``test_mode`` is 1, so that pipe B can be tested through its
 own scan ports without the always-on functional logic. The scan-output clamps,
 and the AND cells through which the always-on and AHB chains leave, open only
