@@ -16,7 +16,8 @@ derivative's plan, and R37 lists the derivative's own risks. R38 and R39 were
 found by the derivative's bench, R40 by its equivalence proof and R41 by its
 layout on the frozen outline (run r21). R42 to R44 were found in the review of
 the low-power part's plan (its L1 to L3), and R45 by the low-power part's
-first layout (run r22). Bench runs are named by their ``+test`` argument.
+first layout (run r22). R46 to R48 were found by sweeps of the bus against the
+interface and by reading the crossing constraints after release 1.5. Bench runs are named by their ``+test`` argument.
 
 .. list-table::
    :header-rows: 1
@@ -522,3 +523,50 @@ first layout (run r22). Bench runs are named by their ``+test`` argument.
      - After the tree, each clock buffer whose loads all lie in pipe B joins
        pipe B at the middle of its loads before legalization.
      - sign-off's ``ir`` on run r23
+   * - R46
+     - With both resets low, ``hresetn`` rising and ``rst_n`` rising 0 to 4
+       ``hclk`` cycles later, a write captured during the AHB domain's
+       internal reset could be performed and answered ERROR: 2 ``PIPE_ENABLE``
+       and 1 BIFT write of 96 timings each, and a ``POWER_CTRL.ON`` write that
+       turned pipe B on. The bridge's core-reset synchronizer was cleared by
+       the AHB reset to "core out of reset", so for two ``hclk`` cycles after
+       that reset the request went to a core still leaving its reset, and the
+       flag then ended the performed transfer with ERROR. Every release since
+       1.0 behaves so.
+     - serious
+     - The synchronizer is not reset; the AHB reset ends two ``hclk`` edges
+       after ``hresetn`` rises, by which time both stages hold the core's
+       flag. The interface states that such a transfer follows the reset rules
+       as if its address phase completed when the AHB reset ends. Layouts r27
+       to r30 carry the change.
+     - ``reset_ahb``: 102 writes of ``PIPE_ENABLE`` and a BIFT entry at three
+       ``hresetn`` phases, ``rst_n`` 0 to 16 quarter ``hclk`` cycles later,
+       each ERROR without effect or OKAY with it (14 misses before the
+       change)
+   * - R47
+     - A pipe-block table access waiting in the table port for its SRAM cycle
+       when ``mbist_mode`` rose was never answered: the memory test masks
+       every grant, so ``hreadyout`` stayed low until ``mbist_mode`` fell and
+       the bus, ``BIST_CTRL`` and ``BIST_STATUS`` included, could not be
+       reached. One to four of every twelve timings of a BIFT, flow-table or
+       bitmap access hung.
+     - serious
+     - The table port ends such a request with ERROR and no SRAM cycle; one
+       whose SRAM cycle came first ends with OKAY. The interface states it in
+       section Where requests meet.
+     - ``mbist``: 100 table accesses with ``mbist_mode`` rising 0 to 24 core
+       cycles after the address phase, each answered within 200 ``hclk``
+       cycles, a read's data and a write's effect checked against the answer
+       (16 hangs before the change)
+   * - R48
+     - The clock crossing's bounds and hold false paths were set between
+       whole clocks, so in shift the paths from ``scan_en``, timed on ``clk``,
+       to the AHB domain's 114 scan flops and its clock gates had no hold
+       check and a setup bound that ignores the tree; the layout's constraints
+       false-pathed ``scan_en`` too, so no stage repaired them.
+     - moderate
+     - The exceptions start at the bridge's registers of each clock; the
+       layout's constraints time ``scan_en``'s hold into both clocks.
+     - sign-off ``slack`` in mode ``shift`` at SS and FF, and ``make
+       layout-scan-enable`` on each part (fails on the whole-clock exceptions,
+       ``make layout-scan-enable-bad``)

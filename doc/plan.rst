@@ -1433,3 +1433,54 @@ The part spends 26.7% less than r10, 21.7 mW under the goal. The port
 registers stand 38.5 ps from the mean arrival (bar 42 ps, r10 14.5 ps),
 because the tree builder balances the gated output slots against the free
 read-pointer copies coarsely.
+
+Release 1.6: the bridge and table-port mend
+-------------------------------------------
+
+Two faults of the register bridge and the table port (review rows R46 and
+R47) and one of the crossing constraints (R48) lie in every part since release
+1.0. Release 1.6 mends them in the standard part, the fast part, the
+three-lane derivative and the low-power part, and adds nothing else.
+
+Change
+~~~~~~
+
+The mend is a third patch on release 1.2's RTL and bench,
+``eco/bridge_table_port.patch``, applied after release 1.2's two into
+``build/mend_source``; the fast part's copy, the derivative's patch and the
+low-power part's patch start from it.
+
+- ``bie_reg_bridge``: the core-reset synchronizer ``u_core_reset_sync`` has no
+  reset. Cleared by the AHB reset, it read "core out of reset" for two
+  ``hclk`` cycles after that reset ended; the AHB reset ends two ``hclk`` edges
+  after ``hresetn`` rises, so both stages hold the core's flag by then.
+- ``bie_table_port``: a request in ``ACCESS`` that meets ``mbist_mode`` ends in
+  the next cycle with ERROR and no SRAM cycle, since the memory test masks
+  every grant. ``bie_pipe`` passes ``mbist_mode`` to the port.
+- Bench: ``reset_ahb`` and ``mbist`` gain the sweeps of review rows R46 and R47,
+  in the standard part's bench and in the derivative's.
+
+The crossing exceptions in ``constraints/common.sdc`` start at the bridge's
+registers of each clock (procedure ``bridge_registers``) rather than at the
+whole clocks, so ``scan_en`` keeps its setup and hold checks into the AHB
+domain in shift. The layout's constraints leave ``scan_en``'s setup false and
+repair its hold into both clocks.
+
+Layouts
+~~~~~~~
+
+Each part is laid out afresh from its own synthesis by the flow that built it:
+the standard part as run r27 (variant ``std``), the fast part as r28, the
+derivative as r29 and the low-power part as r30. The standard part, until now
+release 1.1's functional ECO with release 1.2's metal fix on top (r8 to r10),
+takes the fast part's flow at 840 ps: release 1.0's floorplan and pins with
+release 1.1's 48 spare groups placed by the flow. A metal fix of r10 would
+have needed a new gate on the reset pin of two synchronizer flops and a new
+exit from ``ACCESS`` in both pipes' table ports from the 358 spare gates left,
+found and proved in rounds as release 1.2's was, while the full flow closes
+the part in about 12 minutes and is the path that the other three parts
+already take. The standard, fast and low-power parts keep layout r10's ports,
+pins, pin order and outline (``[frozen]`` against ``release/1.2/r10_start.def``,
+r10's outline, rows, cells and pins). The layouts of releases 1.0 and 1.1 and
+the two ECOs leave the build; their targets and scripts stay and last ran at
+commit c77aa18.
