@@ -347,10 +347,12 @@ interface and by reading the crossing constraints after release 1.5. Bench runs 
      - moderate
      - Each gets a test in the derivative's bench, written from the interface,
        that catches it; a survivor that no test at the ports can catch is
-       listed with its reason.
-     - the derivative's bench runs named in ``runs/mutants.rst`` (section
-       Three-lane derivative), and sign-off's ``mutants`` in the derivative's
-       configuration with the default draw and ``--seed 2`` and ``3``
+       listed with its reason. Two such reasons were wrong: the synchronizer's
+       survivor showed R46 and the BIFT grant's R47, and both faults are
+       mended in release 1.6.
+     - the derivative's bench runs named in ``runs/mutants.rst`` (sections
+       Three-lane derivative and Release 1.6), and sign-off's ``mutants``
+       with the default draw and ``--seed 2`` and ``3``
    * - R32
      - Release 1.3's fresh-clone build stopped once at a missing folder and
        was run on after the fix, so no uninterrupted ``make signoff`` of a

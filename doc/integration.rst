@@ -8,15 +8,15 @@ on VDD stands just east of the fence. These notes give what the chip's owner
 needs to place, clock, power and test the block. Ports, registers and their
 behaviour are in Smilax-BIE interface.
 
-Every figure below is from layout r10, release 1.2's metal-only ECO on layout
-r9 (release 1.1), signed off in every mode from a fresh clone of commit
-f0c93d8, unless another run is named. Layout r9 was release 1.1's
-functional ECO on layout r8 (release 1.0). Both ECOs kept r8's pins, pin order
-and outline, so the pin and bump tables hold for all three releases, and r10
-kept r9's cells and places as well. The pass bits of release 1.2 come up clear
-after ``rst_n``, so software written for release 1.1 sees no change.
+Every figure below is from layout r27, the standard part of release 1.6, and
+its whole sign-off in the working build at commit 04f3882, unless another run
+is named. Layout r27 replaces layout r10 of release 1.2 with the same ports,
+pins, pin order and outline, so the pin and bump tables hold for both, while
+its cells, clock tree, wires and scan chain order are its own. The pass bits
+of release 1.2 come up clear after ``rst_n``, so software written for release
+1.1 sees no change.
 
-.. image:: ../runs/layout_labelled.png
+.. image:: ../runs/std/layout_labelled.png
    :width: 800
 
 Pins
@@ -29,7 +29,7 @@ and M6, each layer on its own tracks, so the step between neighbours varies
 around 0.096 um and each layer repeats every 0.192 um. The south pins are on M5
 at 0.480 um. Every pin is 0.4 um deep from the die edge.
 
-.. list-table:: Pin groups of the abstract of layouts r9 and r10 (``scripts/pin_map.py --summary``)
+.. list-table:: Pin groups of the abstract of layouts r27, r28 and r30 (``scripts/pin_map.py --summary``)
    :header-rows: 1
 
    * - edge
@@ -153,7 +153,7 @@ clocked at the same time as the block's own. The top must therefore deliver
 ``clk`` and ``hclk`` to the block's pins early by the block's insertion delay,
 the mean clock arrival at its registers:
 
-.. list-table:: Mean clock arrival at the block's registers, sign-off of layout r10
+.. list-table:: Mean clock arrival at the block's registers, sign-off of layout r27
    :header-rows: 1
 
    * - clock
@@ -161,18 +161,18 @@ the mean clock arrival at its registers:
      - TT
      - FF
    * - ``clk``
-     - 375.9 ps
-     - 268.8 ps
-     - 207.2 ps
+     - 297.3 ps
+     - 230.0 ps
+     - 194.3 ps
    * - ``hclk``
-     - 111.1 ps
-     - 75.9 ps
-     - 56.1 ps
+     - 80.8 ps
+     - 58.5 ps
+     - 46.7 ps
 
 The arrival is midway between early and late, with the 5% derate, and leaves
-out the SRAMs' clock pins. The port registers lie within 14.5 ps of the mean at
-SS. The SDC views name as reference the register nearest the mean
-(``u_pipe_a.g_lane[0].u_lane.output_header[0][14]$_DFFE_PP_/CLK`` for ``clk``),
+out the SRAMs' clock pins. The port registers lie within 8.5 ps of the mean
+at SS and 12.8 ps at FF. The SDC views name as reference the register nearest
+the mean (``u_pipe_a.g_lane[0].u_lane.output_header[2][56]$_DFFE_PP_/CLK`` for ``clk``),
 and the Liberty views carry the tree as ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs on each clock pin, on which a top-level tree
 builder can balance the block's pins. Any error in the top's balance comes off
@@ -238,7 +238,7 @@ VSS bumps on the same grid offset by 25 um both ways. A power bump over the
 fence feeds VDD_SW, every other one VDD. The VSS rows and columns run along the
 fence's north and east edges, so no power bump straddles the fence.
 
-.. list-table:: Bump centres of the abstract of layouts r9 and r10 (``scripts/pin_map.py --bumps``)
+.. list-table:: Bump centres of the abstract of layouts r27, r28 and r30 (``scripts/pin_map.py --bumps``)
    :header-rows: 1
 
    * - y (um)
@@ -261,7 +261,7 @@ centres.
 The block takes 2.4% of the supply as static drop from its bumps to its cells
 at peak power, and 3% at 1.25 times peak. The package and the chip's own grid
 above the bumps come on top of that share. Sign-off's drop analysis of layout
-r10 on its peak workload (both pipes at line rate, every lane emitting) gives:
+r27 on its peak workload (both pipes at line rate, every lane emitting) gives:
 
 .. list-table::
    :header-rows: 1
@@ -271,15 +271,15 @@ r10 on its peak workload (both pipes at line rate, every lane emitting) gives:
      - at 1.25 times peak
    * - VDD
      - 1.21%
-     - 1.52% (10.62 mV)
+     - 1.51% (10.59 mV)
    * - VDD_SW
-     - 0.98%
-     - 1.23% (8.64 mV)
+     - 0.99%
+     - 1.24% (8.67 mV)
    * - VSS
      - 1.12%
-     - 1.40% (9.83 mV)
+     - 1.40% (9.81 mV)
 
-The block draws 131.4 mW at TT on that workload, 101.6 mW of it in the SRAMs.
+The block draws 131.0 mW at TT on that workload, 101.7 mW of it in the SRAMs.
 
 Power sequence
 --------------
@@ -363,8 +363,8 @@ Scan
 ~~~~
 
 Each scan island has its own chains: 12 always-on chains on ``scan_ao_*``
-(``clk``, pipe A included) of 479 flops, 11 pipe-B chains on ``scan_b_*``
-(``clk``) of 479 or 480, and one AHB chain on ``scan_h_*`` (``hclk``) of 113.
+(``clk``, pipe A included) of 484 or 485 flops, 11 pipe-B chains on ``scan_b_*``
+(``clk``) of 485 or 486, and one AHB chain on ``scan_h_*`` (``hclk``) of 114.
 Scan flops invert, so a chain of odd length delivers its pattern inverted. The
 scan outputs read 0 while ``test_mode`` is 0. Pipe B can be scanned alone with
 ``test_mode`` and ``test_b_open`` high, without running the always-on functional
@@ -412,9 +412,9 @@ Views
 -----
 
 ``make signoff`` rebuilds every view from a clean checkout, and, after
-``signoff run signoff/smilax_bie_metal.toml --only parasitics --out build/signoff/views``,
-``make layout-views`` writes them again from the routed layout in
-``build/layout``. They land in ``build/views``:
+``signoff run signoff/smilax_bie_std.toml --only parasitics --out build/signoff/views_std``,
+``make layout-std-views`` writes them again from the routed layout in
+``build/layout``. They land in ``build/views_std``:
 
 .. list-table::
    :header-rows: 1
@@ -440,10 +440,10 @@ Views
    * - drop maps at 1.25 times peak
      - ``ir_VDD.png``, ``ir_VDD_SW.png``, ``ir_VSS.png``
 
-The committed views in ``views/`` are the standard part's hand-off, release 1.2's.
-Release 1.2 changed no pin, so its abstract is release 1.1's byte for byte,
-and its timing views differ from release 1.1's only in the delays of the
-rewired paths. Releases 1.0 and 1.1 keep their own views in
+The committed views in ``views/`` are the standard part's hand-off, made from
+layout r27. The abstract's pins, supply pins and metal obstructions are those
+of layout r10 line for line, and only its threshold implant shapes follow
+r27's own cells. Releases 1.0 and 1.1 keep their own views in
 ``release/1.0/views`` and ``release/1.1/views``, where their own sign-off
 configurations read them.
 
@@ -461,13 +461,13 @@ a mode with pipe B off on the ``func`` views, with case analysis 0 on
 Two speed bins
 --------------
 
-The chip takes the block in one slot in two bins. Release 1.2 (layout r10) is
-the standard part, at 1.19 GHz (840 ps); release 1.3 (layout r11) is the fast
-part, at 1.25 GHz (800 ps), with the same function and registers, built afresh
-from its own synthesis in the same outline, with the same ports, pins, pin
-order, bumps, M7 bands and supply pins, which sign-off's ``[frozen]`` check of
-``signoff/smilax_bie_fast.toml`` holds against r10. The pin and bump tables
-above hold for both.
+The chip takes the block in one slot in two bins. Layout r27 is the standard
+part, at 1.19 GHz (840 ps), and layout r28 the fast part, at 1.25 GHz
+(800 ps), with the same function and registers. Each is laid out from its own
+synthesis in the same outline, with the same ports, pins, pin order, bumps,
+M7 bands and supply pins, which sign-off's ``[frozen]`` checks of
+``signoff/smilax_bie_std.toml`` and ``signoff/smilax_bie_fast.toml`` hold
+against r10. The pin and bump tables above hold for both.
 
 .. list-table::
    :header-rows: 1
@@ -477,11 +477,11 @@ above hold for both.
      - committed views
      - built views
    * - standard, 1.19 GHz
-     - 1.2, r10
+     - 1.6, r27
      - ``views/``
-     - ``build/views``
+     - ``build/views_std``
    * - fast, 1.25 GHz
-     - 1.3, r11
+     - 1.6, r28
      - ``views/fast/``
      - ``build/views_fast``
 
@@ -489,17 +489,16 @@ A top level of the fast bin reads the fast part's abstract, timing views and
 constraints (``clk`` at 800 ps; ``hclk`` at 400 MHz and scan shift at 100 MHz
 as before) and nothing of the standard part's: the two parts' cells, trees and
 wires differ, so their timing arcs, netlist, GDS, SPEFs and scan chain order
-differ too (24 chains in both, of up to 486 flops in r11). The port budgets
+differ too (24 chains in both, of up to 486 flops). The port budgets
 are the same in absolute terms, 340 ps on the west edge, 420 ps on the east
 and 1.1 ns on AHB-Lite, so the classifier and the buffer manager keep their
 own delays and the block's share shrinks by the 40 ps of the period. Figures
-of the fast part, from the sign-off of r11 (``runs/layout_r11.rst``): setup
-+40.7 ps at SS, hold +10.0 ps at FF, port registers within 12.3 ps of the mean
-arrival, clock slew 29.8 ps, power 134.2 mW at TT on the workload, static drop
-at 1.25 times peak 1.64%, 1.37% and 1.52% on VDD, VDD_SW and VSS with every
-current 1.05 times for the SRAMs' power at the faster clock. The fast part
-carries its own 48 spare groups, placed by its flow, for metal fixes of its
-own.
+of the fast part, from the sign-off of r28: setup +25.2 ps at SS, hold
++10.0 ps at FF, port registers within 12.7 ps of the mean arrival, clock slew
+25.9 ps, power 134.1 mW at TT on the workload, static drop at 1.25 times peak
+1.63%, 1.45% and 1.52% on VDD, VDD_SW and VSS with every current 1.05 times
+for the SRAMs' power at the faster clock. Each part carries its own 47 spare
+groups, placed by its flow, for metal fixes of its own.
 
 
 Three-lane derivative
@@ -515,14 +514,15 @@ in the west half on VDD_SW and the clamp column east of the fence as in release
 does not name is as described above. Its ports and registers are given in
 Smilax-BIE interface, section Three-lane derivative.
 
-The derivative's figures come from layout r21, release 1.4, on the outline
-above (Smilax-BIE plan, section Closure of the derivative), and its whole
-sign-off in the working build at commit bae0948, unless another run is named.
+The derivative's figures come from layout r29, release 1.6, which replaces
+r21 on the outline above (Smilax-BIE plan, section Closure of the derivative),
+and sign-off's timing, drop and power analyses of it in the working build at
+commit 04f3882, unless another run is named.
 
 .. image:: ../runs/lanes3/layout_labelled.png
    :width: 800
 
-The picture is of layout r21. The clamps of each pipe-B copy lane stand in a
+The picture is of layout r29. The clamps of each pipe-B copy lane stand in a
 region of the clamp column level with that lane's pins (lane 0 to 2), so that
 the lane's bus crosses pipe A straight. The other clamps and pipe B's clock
 gate fill the rest of the column.
@@ -666,7 +666,7 @@ release 1.2's only in width and keep their budgets (420 ps on the copy ports,
 The clock tree is the derivative's own, so the top must deliver the clocks
 early by the derivative's insertion delay, not release 1.2's:
 
-.. list-table:: Mean clock arrival at the derivative's registers (layout r21, sign-off)
+.. list-table:: Mean clock arrival at the derivative's registers (layout r29, sign-off)
    :header-rows: 1
 
    * - clock
@@ -674,22 +674,22 @@ early by the derivative's insertion delay, not release 1.2's:
      - TT
      - FF
    * - ``clk``
-     - 415.9 ps
-     - 303.1 ps
-     - 237.9 ps
+     - 355.6 ps
+     - 267.0 ps
+     - 216.7 ps
    * - ``hclk``
-     - 112.1 ps
-     - 76.6 ps
-     - 57.1 ps
+     - 96.1 ps
+     - 71.8 ps
+     - 57.8 ps
 
-The port registers lie within 19.9 ps of the mean at FF, and the clock slew is
-26.7 ps at TT (layout r21). The derivative's views carry their own reference
+The port registers lie within 16.4 ps of the mean at FF, and the clock slew is
+25.0 ps at TT (layout r29). The derivative's views carry their own reference
 register and clock-tree arcs.
 
 The M7 bands follow release 1.2's pattern from x = 12.48 um, and the wider
 outline holds twelve of them. Bands 1 to 10 are those of the table in Routing
 over the block, band 11 is at 262.08 to 270.40 um and band 12 at 287.04 to
-295.36 um. They take 32.5% of the M7 tracks (layout r21, 1,560 of 4,807).
+295.36 um. They take 32.5% of the M7 tracks (layout r29, 1,560 of 4,807).
 
 Supplies and bumps of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -697,7 +697,7 @@ Supplies and bumps of the derivative
 Supplies, bump pads and the bump rule are release 1.2's (section Supplies
 and bumps). The grid is set from the fence's north and east edges, so the
 centres differ from release 1.2's and are printed by ``make pin-map`` as
-above. The block has 49 bumps, 12 VDD_SW, 12 VDD and 25 VSS (layout r21). The
+above. The block has 49 bumps, 12 VDD_SW, 12 VDD and 25 VSS (layout r29). The
 VSS bumps on the fence's north edge stand on ground straps carried up under
 their whole pad, since pipe B's straps stop below the north channel.
 
@@ -705,24 +705,24 @@ The drop budget is release 1.2's. Sign-off's drop analysis on the bench's
 workload (both pipes at line rate with six sets a packet, every lane emitting)
 and our drop maps at 1.25 times peak give:
 
-.. list-table:: Static drop of the derivative (layout r21)
+.. list-table:: Static drop of the derivative (layout r29)
    :header-rows: 1
 
    * - net
      - at the workload
      - at 1.25 times peak
    * - VDD
-     - 1.35%
-     - 1.68%
+     - 1.49%
+     - 1.86%
    * - VDD_SW
-     - 1.23%
-     - 1.53%
+     - 1.15%
+     - 1.43%
    * - VSS
-     - 1.41%
-     - 1.77%
+     - 1.48%
+     - 1.84%
 
-The block draws 176.9 mW at TT on that workload, 133.0 mW of it in the twelve
-SRAMs (layout r21; the SRAMs' power is the specification's, an estimate). The drop maps are ``runs/lanes3/ir_VDD.png``,
+The block draws 177.5 mW at TT on that workload, 133.0 mW of it in the twelve
+SRAMs (layout r29; the SRAMs' power is the specification's, an estimate). The drop maps are ``runs/lanes3/ir_VDD.png``,
 ``ir_VDD_SW.png`` and ``ir_VSS.png``. The power sequence and the test modes
 are those of release 1.2.
 
@@ -731,7 +731,7 @@ Scan of the derivative
 
 The derivative has 18 always-on chains on ``scan_ao_*`` (``clk``, pipe A
 included) and 17 pipe-B chains on ``scan_b_*`` (``clk``), of 484 and 485 flops,
-and one AHB chain on ``scan_h_*`` (``hclk``) of 113 (layout r21). Scan flops
+and one AHB chain on ``scan_h_*`` (``hclk``) of 114 (layout r29). Scan flops
 invert as before, and the chain list of the views gives each chain's ports,
 length and inversions.
 
@@ -753,18 +753,18 @@ on the ``func`` views holds as for release 1.2.
 Low-power part
 --------------
 
-Release 1.5's low-power part takes release 1.2's slot for line cards whose
+The low-power part takes release 1.2's slot for line cards whose
 package power limits how many engines they run. It has release 1.2's
 function, registers and bus map, and the same ports, pins, pin order,
 outline, bumps, M7 bands, supply pins, clocks, modes, port budgets and scan
 ports, which sign-off's ``[frozen]`` check of ``signoff/smilax_bie_lp.toml``
 holds against r10. The pin, bump and port-budget tables above hold for it,
 and the chip integrates it as it integrates release 1.2. Its figures come
-from layout r26 and its whole sign-off in the working build at commit
-17134f8 (``runs/layout_r26.rst``).
+from layout r30, release 1.6, and its whole sign-off in the working build at
+commit 04f3882.
 
 The part saves power by clock gating. Each SRAM is clocked only in cycles
-that read or write it, and 174 gates stop the clock of 8,626 of the 11,283
+that read or write it, and 168 gates stop the clock of 8,488 of the 11,283
 flip-flops while their registers hold. Nothing else changes for the chip,
 and software sees no difference.
 
@@ -772,39 +772,39 @@ and software sees no difference.
    :header-rows: 1
 
    * - figure
-     - release 1.2 (r10)
-     - low-power part (r26)
+     - standard part (r27)
+     - low-power part (r30)
    * - power at TT on the workload
-     - 131.4 mW
-     - 96.3 mW
+     - 131.0 mW
+     - 95.9 mW
    * - of it in the SRAMs (specification's figure, clock pins, other pins)
-     - 101.8 mW
-     - 80.0 mW
+     - 101.7 mW
+     - 79.9 mW
    * - clock tree and gates
-     - 7.8 mW
-     - 5.3 mW
+     - 7.7 mW
+     - 4.9 mW
    * - setup at SS, hold at FF
-     - +13.2 ps, +8.0 ps
-     - +23.9 ps, +10.1 ps
+     - +46.7 ps, +10.2 ps
+     - +25.1 ps, +10.0 ps
    * - port registers from the mean clock arrival
-     - 14.5 ps
-     - 38.5 ps (bar 42 ps)
+     - 12.8 ps
+     - 18.6 ps (bar 42 ps)
    * - register clock latency at SS, mean
-     - 402 ps
-     - 553 ps
+     - 297 ps
+     - 290 ps
    * - static drop at 1.25 times peak, worst rail
-     - 1.52% (VDD)
-     - 2.11% (VDD_SW)
+     - 1.51% (VDD)
+     - 1.65% (VSS)
 
-The port budgets count from the registers' mean clock arrival, so the later
-tree of the low-power part is no concern of a top level that times the block
+The port budgets count from the registers' mean clock arrival, so the
+low-power part's own tree is no concern of a top level that times the block
 from its views. A top level that balances its own tree to the block's clock
-pin must take the later latency from the low-power part's views, not from
-release 1.2's.
+pin must take the latency from the low-power part's views, not from the
+standard part's.
 
 Idle power was not measured. With no descriptor in flight every SRAM gate is
 shut and the gated registers hold, so the clock reaches only the ungated
-flip-flops (2,657, most of them the lane header stages, the descriptor link
+flip-flops (2,795, most of them the lane header stages, the descriptor link
 registers, the output read pointers and the walker's queue), their tree, and
 the gates themselves. The SRAMs' own figures of the specification, 68 mW,
 do not depend on the clock and stay.
@@ -821,8 +821,8 @@ gates as the kit's integrated clock gates, with their enable and test enable
 pins. The SRAM gates behave the same way, so an SRAM is written or read in
 capture only where its wrapper's enable is set. Pipe B's power gate keeps
 ``test_mode`` on its test enable. The chains are those of release 1.2's
-count, 12 always-on, 11 pipe-B and the AHB chain, of 484 to 486 flops and 113
-(layout r26), and their order is the part's own; the chain list of its views
+count, 12 always-on, 11 pipe-B and the AHB chain, of 484 to 486 flops and 114
+(layout r30), and their order is the part's own; the chain list of its views
 gives each chain's ports, length and inversions. Memory test runs as in
 release 1.2, with the gates opened by the wrappers' enables.
 

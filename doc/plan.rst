@@ -1471,10 +1471,11 @@ Layouts
 
 Each part is laid out afresh from its own synthesis by the flow that built it:
 the standard part as run r27 (variant ``std``), the fast part as r28, the
-derivative as r29 and the low-power part as r30. The standard part, until now
-release 1.1's functional ECO with release 1.2's metal fix on top (r8 to r10),
-takes the fast part's flow at 840 ps: release 1.0's floorplan and pins with
-release 1.1's 48 spare groups placed by the flow. A metal fix of r10 would
+derivative as r29 and the low-power part as r30. The standard part, r10 in
+release 1.2 (two ECOs on release 1.0's r8), takes the fast part's flow at
+840 ps: release 1.0's floorplan and pins with
+release 1.1's spare groups placed by the flow (48 asked; the flow's shares by
+bin round to 47 in r27, r28 and r30, and to 72 of 72 in r29). A metal fix of r10 would
 have needed a new gate on the reset pin of two synchronizer flops and a new
 exit from ``ACCESS`` in both pipes' table ports from the 358 spare gates left,
 found and proved in rounds as release 1.2's was, while the full flow closes

@@ -34,14 +34,14 @@ foreach check {max min} {
     }
     if {$count == 0} {
       puts $out "$check\t$clock\t0\t\t\t"
-      utl::warn FLW 981 "scan enable: no timed $check path from scan_en to $clock"
+      utl::warn FLW 995 "scan enable: no timed $check path from scan_en to $clock"
       set failed 1
       continue
     }
     set slack [expr {[$worst slack] * 1e12}]
     puts $out [join [list $check $clock $count [format %.1f $slack] [get_full_name [$worst pin]] \
       [get_full_name [$worst startpoint]]] \t]
-    utl::info FLW 982 [format "scan enable: %s to %s, %d endpoints, worst slack %.1f ps at %s" \
+    utl::info FLW 996 [format "scan enable: %s to %s, %d endpoints, worst slack %.1f ps at %s" \
       [expr {$check eq "max" ? "setup" : "hold"}] $clock $count $slack [get_full_name [$worst pin]]]
     if {$slack < 0} {
       set failed 1
@@ -50,5 +50,5 @@ foreach check {max min} {
 }
 close $out
 if {$failed} {
-  utl::error FLW 983 "scan enable: a clock without timed paths from scan_en, or a path that misses"
+  utl::error FLW 997 "scan enable: a clock without timed paths from scan_en, or a path that misses"
 }

@@ -191,9 +191,9 @@ copy. Only the mutated lines were read.
    * - ``mbist_mode`` in the BIFT table grant (seed 2, 11)
      - ``~mbist_mode`` made 1 in ``table_grant``
      - survives
-     - In ``mbist`` every access to a pipe block answers ERROR before it
-       reaches the table port, and the mode changes only while both pipes are
-       idle, so no table request is left for the grant.
+     - An access that already waits in the table port when ``mbist_mode``
+       rises does reach the grant (review row R47), and no run swept that
+       case; see section Release 1.6.
    * - ``~mbist_mode`` in the walker's read enable (seed 3, 96)
      - the term made 1
      - survives
@@ -214,11 +214,12 @@ copy. Only the mutated lines were read.
      - a copy of ``bie_sync`` without the reset of ``meta`` for
        ``u_core_reset_sync`` alone
      - survives
-     - After ``hresetn`` the AHB side sees the core-reset flag one ``hclk``
-       cycle early, and the interface allows both outcomes of a transfer in
-       that window.
+     - No run released both resets close together. The window that the
+       mutant widens is review row R46's fault, a write performed and
+       answered ERROR, which the interface does not allow; since release 1.6
+       the synchronizer has no reset, so this mutant no longer exists.
 
-Three of the eight are caught and five survive, each for the reason given.
+Three of the eight were caught and five survived.
 Mutant 6 is caught only since ``reset_core`` checks when the core can have
 written a word cut by a short reset (review row R38): the pulses that fall
 3.25 ns after the address phase come before the earliest SRAM cycle of the
