@@ -621,8 +621,8 @@ layout-scan-enable:
 	  $(LAYOUT_ORFS) run CORNERS=$$corner RUN_SCRIPT=flow/scan_enable_timing.tcl RUN_LOG_NAME_STEM=$(SCAN_ENABLE_LOG)_$$name \
 	    STA_DB=$(abspath $(SCAN_ENABLE_DB)) STA_SDC=$(abspath $(SCAN_ENABLE_SDC)) \
 	    STA_SPEF=$(abspath $(SCAN_ENABLE_PARASITICS))/$$extraction.spef STA_OUT=$(abspath $(SCAN_ENABLE_OUT))/$$name.tsv \
-	    > /dev/null || { grep 'FLW-098' $(LAYOUT_LOGS)/$(SCAN_ENABLE_LOG)_$$name.log; exit 1; }; \
-	  grep 'FLW-098' $(LAYOUT_LOGS)/$(SCAN_ENABLE_LOG)_$$name.log | sed "s/^/$$name: /"; \
+	    > /dev/null || { grep 'FLW-099[567]' $(LAYOUT_LOGS)/$(SCAN_ENABLE_LOG)_$$name.log; exit 1; }; \
+	  grep 'FLW-099[567]' $(LAYOUT_LOGS)/$(SCAN_ENABLE_LOG)_$$name.log | sed "s/^/$$name: /"; \
 	done
 
 # The run must fail on the crossing exceptions between whole clocks, which
