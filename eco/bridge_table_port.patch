@@ -86,7 +86,7 @@ index 11f46d7..9af374b 100644
        drain_start <= state == CHECK && write && is_drain;
      end
 diff --git a/tb/smilax_bie_tb.sv b/tb/smilax_bie_tb.sv
-index 993f209..81dd297 100644
+index 993f209..d5d91bc 100644
 --- a/tb/smilax_bie_tb.sv
 +++ b/tb/smilax_bie_tb.sv
 @@ -2869,6 +2869,76 @@ module smilax_bie_tb;
@@ -176,90 +176,111 @@ index 993f209..81dd297 100644
      finish_run();
    endtask
  
-@@ -3466,6 +3539,82 @@ module smilax_bie_tb;
+@@ -3466,6 +3539,103 @@ module smilax_bie_tb;
      end
    endtask
  
-+  // A pipe-A table access meets the rise of mbist_mode 0 to 24 cycles after its
-+  // address phase, with both pipes idle. The memory test is not started, so the
-+  // tables keep their words and a read of the entry shows whether a write was
-+  // performed.
-+  task automatic access_into_mbist();
++  // A table access meets the rise of mbist_mode the given number of cycles after
++  // its address phase, with both pipes idle. The memory test is not started, so
++  // the tables keep their words and a read of the entry shows whether a write was
++  // performed. The kind picks a read (0) or write (1) of BIFT entry 200, or a read
++  // of word 0 of flow entry 2 (2) or of row 2 in bitmap bank 1 (3).
++  task automatic access_meets_mbist(int pipe, int kind, int delay, inout int refused, inout int hangs);
 +    bit [17:0] address;
 +    request_t request;
 +    bit [31:0] value;
 +    bit [31:0] read_value;
-+    int refused;
-+    int hangs;
 +    int waited;
 +    int status;
 +    int id;
 +
++    ahb_flush();
++    hcycles(4);
++    case (kind)
++      0, 1: address = bift_address(pipe, 200);
++      2: address = flow_address(pipe, 2, 0);
++      default: address = bitmap_address(pipe, 1, 2, 0);
++    endcase
++    if (kind == 1) begin
++      value = $urandom;
++      request = host.raw(1'b1, address, value, EITHER);
++    end else begin
++      request = host.predicted(1'b0, address, 32'd0);
++      request.expect_status = EITHER;
++    end
++
++    // ALIGNED START
++    hclk_align_cycle = cycle + 8;
++    wait (hclk_align_cycle < 0);
++    id = host.push(request);
++    @(posedge hclk);
++    cycles(delay);
++    #(clk_period * 0.5);
++    mbist_mode = 1'b1;
++    model.mbist = 1;
++
++    // BOUNDED WAIT
++    // A transfer still waiting is reported, and mbist_mode falls to free the bus.
++    waited = 0;
++    while (host.status[id] == PENDING && waited < 200) begin
++      @(posedge hclk);
++      waited++;
++    end
++    if (host.status[id] == PENDING) begin
++      fail($sformatf("AHB %s %h not answered in 200 hclk cycles, mbist_mode high from %0d cycles after the address phase",
++                     request.write ? "write" : "read", request.address, delay));
++      hangs++;
++    end
++    mbist_mode = 1'b0;
++    model.mbist = 0;
++    wait_request(id);
++    refused += host.status[id] == ERROR;
++
++    // ENTRY AFTERWARDS
++    if (request.write) begin
++      if (host.status[id] == OKAY) begin
++        model.bift[pipe][200] = value;
++      end
++      raw_read(address, read_value, status);
++      if (status != OKAY || read_value != model.bift[pipe][200]) begin
++        fail($sformatf("BIFT write %h to %h answered %s with mbist_mode rising %0d cycles after it, then reads %h, expected %h",
++                       value, address, host.status[id] == OKAY ? "OKAY" : "ERROR", delay, read_value,
++                       model.bift[pipe][200]));
++      end
++    end
++  endtask
++
++  // Pipe A takes every kind of access 0 to 24 cycles ahead of mbist_mode, and
++  // pipe B then takes BIFT reads and writes. Pipe B is off after the core reset
++  // that ends the memory test, so it is turned on and its entry loaded first.
++  task automatic access_into_mbist();
++    int refused;
++    int hangs;
++
 +    refused = 0;
 +    hangs = 0;
 +    for (int index = 0; index < 100; index++) begin
-+      ahb_flush();
-+      hcycles(4);
-+      case (index / 25)
-+        0, 1: address = bift_address(0, 200);
-+        2: address = flow_address(0, 2, 0);
-+        default: address = bitmap_address(0, 1, 2, 0);
-+      endcase
-+      if (index / 25 == 1) begin
-+        value = $urandom;
-+        request = host.raw(1'b1, address, value, EITHER);
-+      end else begin
-+        request = host.predicted(1'b0, address, 32'd0);
-+        request.expect_status = EITHER;
-+      end
-+
-+      // ALIGNED START
-+      hclk_align_cycle = cycle + 8;
-+      wait (hclk_align_cycle < 0);
-+      id = host.push(request);
-+      @(posedge hclk);
-+      cycles(index % 25);
-+      #(clk_period * 0.5);
-+      mbist_mode = 1'b1;
-+      model.mbist = 1;
-+
-+      // BOUNDED WAIT
-+      // A transfer still waiting is reported, and mbist_mode falls to free the bus.
-+      waited = 0;
-+      while (host.status[id] == PENDING && waited < 200) begin
-+        @(posedge hclk);
-+        waited++;
-+      end
-+      if (host.status[id] == PENDING) begin
-+        fail($sformatf("AHB %s %h not answered in 200 hclk cycles, mbist_mode high from %0d cycles after the address phase",
-+                       request.write ? "write" : "read", request.address, index % 25));
-+        hangs++;
-+      end
-+      mbist_mode = 1'b0;
-+      model.mbist = 0;
-+      wait_request(id);
-+      refused += host.status[id] == ERROR;
-+
-+      // ENTRY AFTERWARDS
-+      if (request.write) begin
-+        if (host.status[id] == OKAY) begin
-+          model.bift[0][200] = value;
-+        end
-+        raw_read(address, read_value, status);
-+        if (status != OKAY || read_value != model.bift[0][200]) begin
-+          fail($sformatf("BIFT write %h answered %s with mbist_mode rising %0d cycles after it, then reads %h, expected %h",
-+                         value, host.status[id] == OKAY ? "OKAY" : "ERROR", index % 25, read_value,
-+                         model.bift[0][200]));
-+        end
-+      end
++      access_meets_mbist(0, index / 25, index % 25, refused, hangs);
 +    end
 +    $display("mbist_mode rose under 100 table accesses: %0d answered ERROR, %0d waited past the bound", refused, hangs);
++
++    // PIPE B BIFT
++    power_b_on();
++    host.load_bift(1, 200, 12'($urandom), 20'($urandom));
++    ahb_flush();
++    refused = 0;
++    hangs = 0;
++    for (int index = 0; index < 50; index++) begin
++      access_meets_mbist(1, index / 25, index % 25, refused, hangs);
++    end
++    $display("mbist_mode rose under 50 pipe B BIFT accesses: %0d answered ERROR, %0d waited past the bound", refused,
++             hangs);
 +  endtask
 +
    task automatic run_mbist();
      longint start;
      longint restart;
-@@ -3555,6 +3704,9 @@ module smilax_bie_tb;
+@@ -3555,6 +3725,9 @@ module smilax_bie_tb;
      start_source(0, flows, 0, 40, 20);
      enable_pipes(2'b01);
      check_quiet_pipe(0);
