@@ -334,6 +334,51 @@ out) and the SRAMs, with its share of the core.
      - about 27,230 (51.9%)
      - ``layout_r26.rst``
 
+   * - r27
+     - 39,583
+     - 263.4 x 203.0
+     - release 1.6's standard part, variant std, to GDS, repaired, signed off
+     - +46.7
+     - 0
+     - +10.2
+     - not kept
+     - 0
+     - about 27,600 (52.6%)
+     - ``layout_r30.rst``
+   * - r28
+     - 38,372
+     - 263.4 x 203.0
+     - release 1.6's fast part at 800 ps, to GDS, repaired, signed off
+     - +25.2
+     - 0
+     - +10.0
+     - not kept
+     - 0
+     - about 27,550 (52.5%)
+     - ``layout_r30.rst``
+   * - r29
+     - 62,319
+     - 307.6 x 237.1
+     - release 1.6's derivative, to GDS, repaired, signed off
+     - +44.5
+     - 0
+     - +10.1
+     - not kept
+     - 0
+     - 37,385 (52.1%)
+     - ``layout_r30.rst``
+   * - r30
+     - 27,997
+     - 263.4 x 203.0
+     - release 1.6's low-power part, to GDS, repaired, signed off
+     - +25.1
+     - 0
+     - +10.0
+     - not kept
+     - 0
+     - about 26,920 (51.3%)
+     - ``layout_r30.rst``
+
 ``layout_outline.rst`` derives the outline and describes the floorplan.
 Run r9 is no new layout but the functional ECO of release 1.1 on r8's routed
 database, and its overflow is that of the ECO's incremental global route. Run
@@ -374,3 +419,12 @@ r22's placement; the overflow of r22 to r25 was not kept. ``lp/`` holds r26's pi
 and unit, beside r10's power by class.
 ``release_1.5.rst`` records release 1.5's build from a fresh clone and its
 ``--release`` run.
+Runs r27 to r30 are release 1.6's four parts, each from its own synthesis of
+the mended RTL: WNS and hold are sign-off's on the final layout (r28's at
+800 ps), DRC the router's after the repair, and area the target check's
+utilization times the core. ``std/`` holds r27's pictures, labelled picture,
+drop maps and spare table; ``fast/``, ``lanes3/`` and ``lp/`` now hold those of
+r28, r29 and r30 (the pictures of r11, r21 and r26 are in the history of those
+folders). ``signoff.csv`` rows ``smilax_bie_std``, ``smilax_bie_fast``,
+``smilax_bie_lanes3`` and ``smilax_bie_lp`` are those of r27 to r30.
+

@@ -301,3 +301,48 @@ listed for that reason. The other seven lie in release 1.0's and release
 1.2's logic, which the part does not change; the counter carry is one of the
 four counters that never pass 0xFFFF in the bench, kept as stated, and the
 others stand open as the releases' own seed survivors do.
+
+Release 1.6
+-----------
+
+Two survivors of the seed draws had rested on faults of the design, not on
+the reach of the bench. The survivor on the core-reset synchronizer widened
+review row R46's window, a write performed and answered ERROR, which the
+interface never allowed; the survivor on ``mbist_mode`` in the BIFT grant
+lived because a table access that waits in the port when ``mbist_mode`` rises
+was never answered (R47), and no run swept that case. The mend removes the
+synchronizer's reset and ends such an access with ERROR, and the bench's
+``reset_ahb`` and ``mbist`` runs now sweep both cases (``mbist`` on the BIFT of
+both pipes).
+
+The whole sign-offs of r27 to r30 caught 30 of 30 and 20 of 20 in the default
+draw of each part (two others proved equivalent), with 99.75% of lines and
+99.71% of branches on the standard, fast and low-power parts. On the standard
+part the seed draws (``signoff run signoff/smilax_bie_std.toml --only mutants
+--seed 2`` and ``--seed 3``, working build) passed the bars and left::
+
+  seed 2: bie_reg_bridge.sv:126: bit 0 of a constant inverted in 'if (!rst_n) begin',
+          in the logic of u_bridge.settle
+  seed 2: bie_counters.sv:87: bit 15 of a constant inverted in 'low == 16'hFFFF',
+          in the logic of u_pipe_a.u_counters.g_count[3].carry
+  seed 2: bie_clock_gate.sv:9: g_scan_ao[0].u_clamp.enable stuck at 1 at pin SE
+          of u_power.u_clock_gate.u_icg
+  seed 2: bie_reg_bridge.sv:109: 'wait_ack_low && core_reset_seen' stuck at 0,
+          in the logic of u_ahb.xfer_done
+  seed 3: bie_counters.sv:204: 'queued[k] != '0' inverted,
+          in the logic of u_pipe_a.u_counters.marker_lane
+  seed 3: bie_set_walker.sv:156: '~mbist_mode' stuck at 1 in '~mbist_mode & ~word_arrives',
+          in the logic of u_pipe_b.u_walker.read_enable
+
+In the ``--seed 3`` draw the mutant at the synchronizer is now its first stage
+stuck at 1, caught by ``latency``.
+The ``--seed 2`` draw was run with the bench of commit 90ac919, whose
+``mbist`` sweep covers pipe B's BIFT, and caught ``mbist_mode`` stuck at 0 in
+pipe B's BIFT grant; with the bench before it (commit 04f3882) that mutant
+had survived. The ``--seed 3`` draw was run with the bench of 04f3882. The
+six survivors lie in release 1.0's logic, which the mend does not touch, and
+stay open: the derivative's bench catches the ``settle`` constant, the carry
+constant and the drain marker's lane test (section Three-lane derivative),
+tests that the standard part's bench does not have, and the clock gate's test
+enable, ``xfer_done`` and the walker's read enable survive there too, for the
+reasons given in that section.

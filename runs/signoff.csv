@@ -31,50 +31,50 @@ smilax_bie_eco,timed_endpoints,112377
 smilax_bie_eco,wire_length_um,775559
 smilax_bie_fast,bench_copies_per_kcycle,4000
 smilax_bie_fast,bench_first_copy_cycles,7
-smilax_bie_fast,cell_area_um2,7741.92
+smilax_bie_fast,cell_area_um2,7486.76
 smilax_bie_fast,core_area_um2,52469.5
 smilax_bie_fast,die_area_um2,53472.2
-smilax_bie_fast,excepted_endpoints,970
+smilax_bie_fast,excepted_endpoints,744
 smilax_bie_fast,exceptions,17
-smilax_bie_fast,hold_slack_ns,0.010035
+smilax_bie_fast,hold_slack_ns,0.010034
 smilax_bie_fast,max_delays_ns,13.3
 smilax_bie_fast,period_ns,0.8
-smilax_bie_fast,power_mw,134.188
-smilax_bie_fast,setup_slack_ns,0.040708
-smilax_bie_fast,synth_cells,39690
-smilax_bie_fast,timed_endpoints,112404
-smilax_bie_fast,wire_length_um,725324
+smilax_bie_fast,power_mw,134.117
+smilax_bie_fast,setup_slack_ns,0.02524
+smilax_bie_fast,synth_cells,38362
+smilax_bie_fast,timed_endpoints,112390
+smilax_bie_fast,wire_length_um,736554
 smilax_bie_lanes3,bench_copies_per_kcycle,6000
 smilax_bie_lanes3,bench_first_copy_cycles,8
 smilax_bie_lanes3,bench_list_access_copies_lost,39
-smilax_bie_lanes3,cell_area_um2,11724.4
+smilax_bie_lanes3,cell_area_um2,11779.1
 smilax_bie_lanes3,core_area_um2,71756.8
 smilax_bie_lanes3,die_area_um2,72928.7
-smilax_bie_lanes3,excepted_endpoints,970
+smilax_bie_lanes3,excepted_endpoints,744
 smilax_bie_lanes3,exceptions,17
-smilax_bie_lanes3,hold_slack_ns,0.010037
+smilax_bie_lanes3,hold_slack_ns,0.010053
 smilax_bie_lanes3,max_delays_ns,13.34
 smilax_bie_lanes3,period_ns,0.84
-smilax_bie_lanes3,power_mw,176.937
-smilax_bie_lanes3,setup_slack_ns,0.026758
-smilax_bie_lanes3,synth_cells,62728
-smilax_bie_lanes3,timed_endpoints,169269
-smilax_bie_lanes3,wire_length_um,1.1577e+06
+smilax_bie_lanes3,power_mw,177.494
+smilax_bie_lanes3,setup_slack_ns,0.0445
+smilax_bie_lanes3,synth_cells,62307
+smilax_bie_lanes3,timed_endpoints,169264
+smilax_bie_lanes3,wire_length_um,1.1472e+06
 smilax_bie_lp,bench_copies_per_kcycle,4000
 smilax_bie_lp,bench_first_copy_cycles,7
-smilax_bie_lp,cell_area_um2,7187.56
+smilax_bie_lp,cell_area_um2,6877.18
 smilax_bie_lp,core_area_um2,52469.5
 smilax_bie_lp,die_area_um2,53472.2
-smilax_bie_lp,excepted_endpoints,972
+smilax_bie_lp,excepted_endpoints,744
 smilax_bie_lp,exceptions,17
-smilax_bie_lp,hold_slack_ns,0.009287
+smilax_bie_lp,hold_slack_ns,0.010048
 smilax_bie_lp,max_delays_ns,13.34
 smilax_bie_lp,period_ns,0.84
-smilax_bie_lp,power_mw,96.2741
-smilax_bie_lp,setup_slack_ns,0.023891
-smilax_bie_lp,synth_cells,27780
-smilax_bie_lp,timed_endpoints,113283
-smilax_bie_lp,wire_length_um,781519
+smilax_bie_lp,power_mw,95.8652
+smilax_bie_lp,setup_slack_ns,0.025099
+smilax_bie_lp,synth_cells,27987
+smilax_bie_lp,timed_endpoints,113248
+smilax_bie_lp,wire_length_um,745676
 smilax_bie_metal,bench_copies_per_kcycle,4000
 smilax_bie_metal,bench_first_copy_cycles,7
 smilax_bie_metal,cell_area_um2,7597.84
@@ -90,3 +90,18 @@ smilax_bie_metal,setup_slack_ns,0.013213
 smilax_bie_metal,synth_cells,38879
 smilax_bie_metal,timed_endpoints,112395
 smilax_bie_metal,wire_length_um,776546
+smilax_bie_std,bench_copies_per_kcycle,4000
+smilax_bie_std,bench_first_copy_cycles,7
+smilax_bie_std,cell_area_um2,7552.02
+smilax_bie_std,core_area_um2,52469.5
+smilax_bie_std,die_area_um2,53472.2
+smilax_bie_std,excepted_endpoints,744
+smilax_bie_std,exceptions,17
+smilax_bie_std,hold_slack_ns,0.010175
+smilax_bie_std,max_delays_ns,13.34
+smilax_bie_std,period_ns,0.84
+smilax_bie_std,power_mw,130.953
+smilax_bie_std,setup_slack_ns,0.046749
+smilax_bie_std,synth_cells,39573
+smilax_bie_std,timed_endpoints,112392
+smilax_bie_std,wire_length_um,714988
