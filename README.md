@@ -7,11 +7,139 @@ packet's flow, walks its list of nonzero sets and emits one copy per set: the
 lanes, and each lane emits up to one copy per cycle of the 1.19 GHz core clock.
 Pipe B sits on a switched supply, so that line cards without the second port
 can remove it. The block is one flat level, `smilax_bie`, in ASAP7, with ten
-SRAMs and about 38,900 cells at synthesis. Release 1.4 adds a three-lane
+SRAMs and about 39,600 cells at synthesis. Release 1.4 adds a three-lane
 derivative, a block of its own with twelve SRAMs and 62,728 cells, and release
-1.5 a low-power part with clock gates in release 1.2's slot.
+1.5 a low-power part with clock gates in release 1.2's slot. Release 1.6 mends
+the register bridge and the table port in all four parts and lays each out
+again: the standard part as layout r27, the fast part as r28, the derivative
+as r29 and the low-power part as r30.
 
-![Layout r10: SRAMs, pipe-B fence on VDD_SW, clamp column and pin groups](runs/layout_labelled.png)
+![Layout r27: SRAMs, pipe-B fence on VDD_SW, clamp column and pin groups](runs/std/layout_labelled.png)
+
+## Release 1.6: the bridge and table-port mend
+
+Release 1.6 mends two faults that every part has carried since release 1.0,
+and one of the constraints, and changes nothing else: ports, pins, function
+and rates stay as they were.
+
+- A write captured during the AHB domain's internal reset, with `rst_n`
+  released 0 to 4 `hclk` cycles after `hresetn`, could be performed and still
+  answered ERROR (review row R46): the bridge's core-reset synchronizer was
+  cleared by the AHB reset to "core out of reset". It now has no reset. Such a
+  transfer follows the reset rules as if its address phase completed when the
+  AHB reset ends (Smilax-BIE interface, section Resets).
+- A table access that waited in the table port for its SRAM cycle when
+  `mbist_mode` rose was never answered and held the bus (R47). It now ends
+  with ERROR and no SRAM cycle; one whose SRAM cycle came first ends with OKAY
+  (section Where requests meet).
+- The crossing exceptions between `clk` and `hclk` covered whole clocks, so
+  `scan_en`'s paths into the AHB domain had no hold check in shift and no stage
+  repaired them (R48). They now start at the bridge's registers, and layout
+  repairs `scan_en`'s hold into both clocks.
+
+The RTL and bench change is a third patch on release 1.2's,
+`eco/bridge_table_port.patch` (`make mend-source`); the fast part, the
+derivative's patch and the low-power part's patch start from the mended copy.
+The bench's `reset_ahb` run releases both resets close together in 102 cases,
+and `mbist` raises `mbist_mode` 0 to 24 core cycles after 150 table accesses of
+both pipes; before the mend they failed with 14 and 16 errors, and the
+pipe-B part of the sweep catches the seed-2 mutant on pipe B's BIFT grant. Every part is
+laid out afresh by its own flow: the standard part as r27 in a new variant
+`std` (`make std-pass`, configuration `signoff/smilax_bie_std.toml`, views in
+`views/`) on release 1.0's floorplan with release 1.1's spare groups, as the
+fast part is built; the fast part as r28 (`make fast-pass`); the derivative as
+r29 (`make lanes3-pass`); the low-power part as r30 (`make lp-pass`). The
+standard, fast and low-power parts keep layout r10's ports, pins, pin order and
+outline, checked by sign-off's `frozen` against `release/1.2/r10_start.def`
+(r10's outline, rows, cells and pins, made by `make frozen-start`). Smilax-BIE
+plan, section Release 1.6, gives the reasons; `runs/layout_r30.rst` records
+the runs; review rows R46 to R48 name the cases; the integration notes and
+`views/README.md` now give the figures of r27 to r30.
+
+Targets of the four parts: the whole sign-off of each in the working build at
+commit 04f3882 (`make signoff-checks SIGNOFF_RECORD=--record`, except the
+derivative's, see below) and our own runs on the same layouts.
+
+| target | limit | r27 standard | r28 fast | r29 derivative | r30 low-power | run |
+|---|---|---|---|---|---|---|
+| setup at SS, every mode | 840 ps (fast: 800 ps) | +46.7 ps | +25.2 ps | +44.5 ps | +25.1 ps | sign-off `slack` |
+| hold at SS, TT, FF, every mode | no violation | +27.8, +17.0, +10.2 ps | +25.9, +15.1, +10.0 ps | +26.4, +15.5, +10.1 ps | +18.8, +16.0, +10.0 ps | sign-off `slack` |
+| `scan_en` into `hclk` in shift: hold at SS, FF; setup at SS | timed, no violation | +606.6, +361.2 ps; +6.11 ns | +626.2, +337.3 ps; +6.09 ns | +813.4, +418.8 ps; +5.88 ns | +663.4, +398.4 ps; +6.04 ns | `make layout-scan-enable`, sign-off `slack` in `shift` |
+| port registers near the mean clock arrival | 42 ps (fast: 40 ps) | 12.8 ps | 12.7 ps | 16.4 ps | 18.6 ps | sign-off `clocks` |
+| clock slew at TT | 60 ps | 27.5 ps | 25.9 ps | 25.0 ps | 35.8 ps | sign-off `clocks` |
+| power at TT on the workload | low-power part: at most 118.0 mW | 131.0 mW | 134.1 mW | 177.5 mW | 95.9 mW | sign-off `power`, `goals` |
+| static drop at 1.25 times peak (VDD, VDD_SW, VSS) | 3% | 1.51%, 1.24%, 1.40% | 1.63%, 1.45%, 1.52% (currents x 1.05) | 1.86%, 1.43%, 1.84% | 1.11%, 1.47%, 1.65% | `make ir-maps` on sign-off's drop |
+| synthesized cells | at most 100,000 (derivative 153,000) | 39,573 | 38,362 | 62,307 | 27,987 | sign-off `size` |
+| utilization; SLVT share | 50% to 54%; at most 32% | 52.6%; 12.6% | 52.5%; 15.8% | 52.1%; 15.7% | 51.3%; 17.7% | `make check-targets` |
+| scan shift of every chain, final netlist | every chain | 24 of 24 (484 to 486, AHB 114) | 24 of 24 | 36 of 36 | 24 of 24, every gate open | `make netsim` |
+| netlist runs: functional, shift, power-on, reset, memory test | pass | pass | pass | pass | pass | `make netsim` |
+| bench coverage; mutants | 90%; 85% and 70% | 99.75%, 99.71%; 30 of 30, 20 of 20 | the same at 800 ps | 99.77%, 99.73%; 30 of 30, 20 of 20 | 99.75%, 99.71%; 30 of 30, 20 of 20 | sign-off `coverage`, `mutants` |
+| ports, pins, pin order and outline of r10 | no change | no change | no change | its own outline | no change | sign-off `frozen` |
+| spare groups placed by the flow | release 1.1's groups | 47 (470 cells) | 47 | 72 | 47 | `make spare-groups` |
+| hand-off views rebuilt equal to the committed ones | equal | 4 of 4 | 4 of 4 | 4 of 4 | 4 of 4 | sign-off `rebuilt` |
+
+Release 1.6's layouts are **signed off** by its release build: one
+uninterrupted `make signoff SIGNOFF_RECORD=--record` in a fresh clone of
+commit 04f3882 beside the lock took 2 hours 4 minutes (7,450 s) and ended with
+exit 0. It built the four parts from synthesis, equal byte for byte to the
+working build's layouts (`make release-1.6-check` against `release/1.6/`),
+and gave SIGNOFF PASS for the standard part (30 checks), the fast part (30),
+the derivative (29) and the low-power part (30, with the power goal), with
+every own run passing and its rows of `runs/signoff.csv` equal to those
+committed. The working build's whole runs at the same commit gave the same
+SIGNOFF PASS and rows for r27, r28 and r30; its run of r29 was killed when
+memory ran out beside the clone's build, so r29's figures above are the
+clone's. The bench's pipe-B sweep came after that commit (commit 90ac919, no
+RTL or layout change): with it, `make function` in the working build passed
+the standard part's bench, 99.75% of lines, 99.71% of branches and 30 of 30
+and 20 of 20 mutants, and the `--seed 2` draw caught the pipe-B grant mutant.
+At commit ab96ab0, with that bench, `signoff run signoff/smilax_bie_std.toml
+--release` in the working build ended in SIGNOFF PASS with nothing open, 31
+checks, `record` 17 of 17 (`runs/release_1.6.rst`); the other three parts'
+`--release` runs were not made.
+
+Closed:
+
+- the write answered ERROR yet performed after both resets (R46), the bus held
+  by a table access when `mbist_mode` rises (R47), each mended in the RTL of
+  every part with a bench check that fails on the old RTL; the reasons that the
+  mutant record and review row R31 gave for two survivors, which rested on the
+  same faults, are corrected (`runs/mutants.rst`);
+- `scan_en` timed into the AHB domain in shift at SS and FF in every part and
+  repaired in layout (R48), with our own check of it
+  (`make layout-scan-enable`) failing on the old constraints
+  (`make layout-scan-enable-bad`);
+- the four parts laid out again, signed off in every mode, with their views,
+  netlist runs, scan shift, target checks and drop maps; the documents'
+  corrections to the interface, the integration notes and the plan.
+
+Open:
+
+- the `reset_ahb` sweep releases `rst_n` at or after `hresetn`, where the
+  mended design answers every such write with ERROR, so its "OKAY and
+  written" branch is exercised only on the old RTL;
+- the seed draws on the standard part leave survivors in release 1.0's logic:
+  `--seed 2` the bridge's `settle` reset constant, a counter's carry constant,
+  the pipe-B clock gate's test enable and `core_reset_seen` in `xfer_done`;
+  `--seed 3` a drain marker's lane test and `~mbist_mode` in the walker's read
+  enable (`runs/mutants.rst`, section Release 1.6);
+- the derivative's own equivalence proof of its synthesized netlist
+  (`make equivalence-lanes3`) ends undecided since the core-reset
+  synchronizer has no reset, and is left out of CI; four variants of the job
+  stayed undecided, and it proved with the synchronizer's reset restored in a
+  scratch copy (`tools/eqcheck_lanes3.rst`). Sign-off's `rtl` and `equiv`
+  checks prove r29's synthesized netlist and final layout equal to the RTL;
+- the layouts of releases 1.0 to 1.5 are no longer built by `make signoff` or
+  CI; their targets stay and last ran at commit c77aa18 (r8 to r10 rebuilt
+  byte for byte there in the working build);
+- kept as stated before: a table write cut by a core reset can answer ERROR
+  though written (R38), the walker's rate for sparse lists of three or more
+  words, four counters never past 0xFFFF in the bench, no metal fill, and the
+  SRAMs' timing, power and drop are estimates.
+
+The sections from Release 1.5 down record the earlier releases as they were
+signed off, each at the commit it names; the build steps they describe are
+those of that commit.
 
 ## Release 1.5: the low-power part
 
@@ -431,7 +559,7 @@ build. Release 1.0's abstract leaves M1 to M6 open between the pins, so it
 fails the later read-back check of review row R24, which that target leaves
 out.
 
-## Status
+## Status at release 1.2
 
 Closed:
 
@@ -539,9 +667,9 @@ The RTL is frozen at commit d7ebd1c, the RTL of layout r8 and release 1.0. It
 differs from the first freeze (d6df5f0) by the memory-test restart fix and the
 removal of an unreachable guard (review rows R22 and R23). An RTL change needs
 a reason from a report, a review or a failing test, written in its commit.
-The changes of releases 1.1 and 1.2 came by change request and stand as
-patches in `eco/`, so the frozen RTL and the layouts of releases 1.0 and 1.1
-can still be built.
+The changes of releases 1.1 and 1.2 came by change request, and the mend of
+release 1.6 from review rows R46 and R47; all three stand as patches in
+`eco/`, applied in turn to copies of the frozen RTL.
 
 ## Build and test
 
@@ -549,60 +677,63 @@ The test command is:
 
     make ci
 
-It runs release 1.2's bench, its coverage and its mutants through the
-sign-off command, the same bench at 800 ps under release 1.3's configuration,
-the four syntheses (release 1.3's at 800 ps) with their equivalence checks, release
-1.0's synthesis and placement against run r8's byte for byte, the early
-sign-off of the placed design, the floorplan and scan checks, the wrapper bench
-and its bad cases, the committed views against the synthesized netlist, the pin
-map, and the bad cases of the floorplan check, the target check, the views
-check, the spare-group table, the metal ECO's routed-net list, the drop
-maps and the endpoint classes. Beside these, after the patched copies are
-made, it runs the three-lane derivative's synthesis, and then its bench with
-coverage and mutants, the equivalence of its synthesized netlist, its
-floorplan and placement, and the early sign-off of the placed design, and the
-walker's queue bench with its bad case. Beside these runs the low-power
-part's group: its synthesis with the gate table, the gate table's bad case,
-the bad cases of the SRAM arrival and hold-buffer scripts, the equivalence of
-its netlist with the gates' hints, its bench with coverage and mutants, and
-the bad cases of the power report and of the load rates; the scope check of
-its patch runs first. `.ci/run` calls it. It passed at commit dc3df42 in a fresh clone with an
-empty `HOME`, 42 steps in 687 s beside the release build of release 1.5, and
-before at commit 4913db3, 32 steps in 645 s (under 11 minutes) beside the release
-build of release 1.4; before, at f2c7622 (31 steps, 21 minutes beside a whole
-sign-off run) and at 3a3cecf (10 minutes). Before the
-derivative joined, it ran its 26 steps in turn, in 14.5 to 16.8 minutes
-(commits a41490c and f43acf0, `runs/release_1.3.rst`).
+It makes the patched copies first (releases 1.1 and 1.2, the mend, the
+derivative and the low-power part, after the scope check of the low-power
+patch). Then three groups run side by side. The first runs the standard
+part's bench with its coverage and mutants through the sign-off command, the
+wrapper bench and its bad cases, the standard part's synthesis and its
+equivalence, the bench at 800 ps under the fast part's configuration, the fast
+part's synthesis at 800 ps and its equivalence, the committed views against
+the synthesized netlist, the pin map, the frozen start's script on a small
+case and a bad one, the standard part's floorplan and placement with the early
+sign-off of the placed design and its floorplan and scan checks, and the bad
+cases of the floorplan check, the target check, the spare-group table, the
+drop maps and the endpoint classes. The second runs the three-lane
+derivative's synthesis, bench with coverage and mutants, floorplan and
+placement with the early sign-off, and the walker's queue bench with its bad
+case; its equivalence proof is left out (see the open items of release 1.6). The third runs the low-power part's synthesis with the gate
+table and its bad case, the bad cases of the SRAM arrival and hold-buffer
+scripts, its equivalence with the gates' hints, its bench with coverage and
+mutants, and the bad cases of the power report and of the load rates.
+`.ci/run` calls it. Its runs are recorded in `runs/release_1.6.rst`.
 
-Other targets: `make lp-pass` (the low-power part from synthesis to its views,
-layout r26), `make signoff-checks-lp`, `make function-lp`, `make synth-lp`,
-`make equivalence-lp`, `make power-report CONFIG=...`, `make load-rates`,
-`make layout-clock-arrivals`, `make release-1.5-check`, `make lanes3-pass` (the derivative's full pass to its views, layout r21),
-`make equivalence-lanes3`, `make layout-lanes3-views`,
-`make signoff-checks-lanes3` (its whole sign-off and own checks),
-`make function-lanes3`, `make synth-lanes3`, `make synth` (release 1.0), `make synth-eco` (release 1.1),
-`make synth-metal` (release 1.2), `make synth-fast` (release 1.3),
-`make release-1.3` (the fast part's layout and views), `make function-fast`
-(release 1.2's bench at 800 ps), `make layout-sta` (endpoint slacks by class,
-for example `LAYOUT_VARIANT=metal` for r10 at 800 ps), `make layout` (floorplan to placed design,
-with reports, drop analysis, DEF, picture and checks), `make bench`,
-`make function` (release 1.2), `make function-1.1`, `make function-1.0`,
-`make early`. `make release-1.0` and `make release-1.1` build those releases'
-layouts and check them against `release/1.0/` and `release/1.1/`;
-`make release-1.0-views` and `make release-1.1-views` rebuild their views and
-run their configurations' `rebuilt` check. `make signoff` rebuilds every result
-from a clean checkout: the layouts of releases 1.0 and 1.1, the metal ECO of
-release 1.2 on r9, its hand-off views (GDS, LEF, Liberty at each corner,
-netlist, SPEF, SDC by mode, UPF, scan chains, drop maps) in `build/views`, the
-layout pictures, release 1.3's fast part from its own synthesis with its views
-in `build/views_fast`, the three-lane derivative's full pass with its views in
-`build/views_lanes3` (`make lanes3-pass`), the low-power part from its
-synthesis to its views in `build/views_lp` (`make lp-pass`), and for the four
-the whole sign-off, one at a time, and beside them the netlist simulations, the target
-check and the spare-group table, with the drop maps after each sign-off and
-the wrapper bench once; with `SIGNOFF_RECORD=--record` it renews their rows in
-`runs/signoff.csv`. `make release-1.3-check` compares
-r11's final DEF, netlist and chain list with `release/1.3/layout.sha256`. `make pin-map` prints the pins and bumps from the
+`make signoff` rebuilds every result from a clean checkout: the standard part
+from its synthesis to its views (`make std-pass`, layout r27, views in
+`build/views_std`), the fast part (`make fast-pass`, r28, `build/views_fast`),
+the derivative (`make lanes3-pass`, r29, `build/views_lanes3`) and the
+low-power part (`make lp-pass`, r30, `build/views_lp`), each with its
+pictures; then the whole sign-off of the four, one at a time, each followed by
+its drop maps and the timing of `scan_en` in shift (`make layout-scan-enable`,
+and its bad case once), and beside them each part's netlist simulations, scan
+shift of every chain, target check and spare-group table, and the wrapper
+bench once; last, `make release-1.6-check` compares the four layouts with
+`release/1.6/`. With `SIGNOFF_RECORD=--record` it renews the four rows of
+`runs/signoff.csv`. Views hold GDS, LEF, Liberty at each corner, netlist,
+SPEF, SDC by mode, UPF, scan chains and drop maps.
+
+Other targets: `make std-pass`, `make fast-pass` (also `make release-1.3`),
+`make lanes3-pass`, `make lp-pass`, `make signoff-checks-std`,
+`make signoff-checks-fast`, `make signoff-checks-lanes3`,
+`make signoff-checks-lp` (each part's whole sign-off and own runs),
+`make release-1.6-check`, `make function` (the standard part's bench),
+`make function-fast`, `make function-lanes3`, `make function-lp`,
+`make synth-std`, `make synth-fast`, `make synth-lanes3`, `make synth-lp` and
+their `equivalence-` targets, `make layout-scan-enable` and
+`make layout-scan-enable-bad` (`LAYOUT_VARIANT=...`), `make frozen-start`
+(r10's outline, rows, cells and pins from r10's final DEF), `make power-report
+CONFIG=...`, `make load-rates`, `make layout-clock-arrivals`, `make layout-sta`
+(endpoint slacks by class), `make layout` (floorplan to placed design, with
+reports, drop analysis, DEF, picture and checks), `make bench`, `make early`.
+The builds of earlier releases stay as targets outside `make signoff` and CI:
+`make release-1.0` and `make release-1.1` (layouts r8 and r9, the functional
+ECO), `make synth-metal layout-metal` (r10, the metal ECO, with
+`make release-1.2-check`), `make release-1.3-check` to `make
+release-1.5-check`, `make release-1.0-views` and `make release-1.1-views`,
+`make function-1.0`, `make function-1.1` and `make function-1.2`. They ran
+last at commit c77aa18, where r8 to r10 were rebuilt byte for byte against
+their checksums in the working build; the crossing constraints have changed
+since, so they are not expected to repeat their layouts at later commits.
+`make pin-map` prints the pins and bumps from the
 committed abstract. `build/` holds every result and can be a link to a larger
 disk.
 
@@ -610,10 +741,11 @@ disk.
 
 The project needs the installed sign-off command, `signoff`, which checks the
 bench, coverage, mutants, equivalence, crossings, timing in every mode, layout,
-power and drop, DRC and LVS against `signoff/smilax_bie_lp.toml` (release
-1.5, the low-power part), `signoff/smilax_bie_lanes3.toml` (the
-three-lane derivative, with its own limits), `signoff/smilax_bie_fast.toml` (release
-1.3, the fast part), `signoff/smilax_bie_metal.toml` (release 1.2),
+power and drop, DRC and LVS against `signoff/smilax_bie_std.toml` (the
+standard part of release 1.6), `signoff/smilax_bie_lp.toml` (the low-power
+part), `signoff/smilax_bie_lanes3.toml` (the
+three-lane derivative, with its own limits), `signoff/smilax_bie_fast.toml` (the
+fast part), `signoff/smilax_bie_metal.toml` (release 1.2, layout r10),
 `signoff/smilax_bie_eco.toml` (release 1.1) or `signoff/smilax_bie.toml`
 (release 1.0) and the specification's limits in
 `signoff/smilax_bie.limits.toml`. Synthesis, place
@@ -628,19 +760,19 @@ KLayout).
 | folder | contents |
 |---|---|
 | `rtl/` | RTL, one module per file, frozen at release 1.0 |
-| `eco/` | the changes of releases 1.1 and 1.2, patches on the RTL and benches |
-| `lanes3/` | the three-lane derivative's RTL, model and benches, one patch on release 1.2's copy |
-| `lp/` | the low-power part's RTL change, one patch on release 1.2's copy |
+| `eco/` | the changes of releases 1.1 and 1.2 and the mend of release 1.6, patches on the RTL and benches |
+| `lanes3/` | the three-lane derivative's RTL, model and benches, one patch on the mended copy |
+| `lp/` | the low-power part's RTL change, one patch on the mended copy |
 | `macros/` | simulation models of the SRAMs and of the two kit cells the RTL instantiates |
 | `model/` | transaction-level reference model |
 | `tb/` | top-level bench and unit benches |
 | `constraints/`, `upf/` | timing constraints by mode, power intent |
 | `flow/` | floorplan, grid, scan, placement and layout scripts; `flow/lanes3/` those of the three-lane derivative, `flow/clock_gates.tcl` the low-power part's clock gates |
 | `tools/` | everything that names the team's four tools |
-| `signoff/` | sign-off configurations of the five releases and the three-lane derivative, locked limits, open items |
+| `signoff/` | sign-off configurations of the releases and parts, locked limits, open items |
 | `scripts/` | own checks and CI steps |
-| `tests/cases/` | inputs that our checks must fail on |
+| `tests/cases/` | inputs of our checks' own cases, most of which the checks must fail on |
 | `doc/` | plan, interface, design review |
-| `runs/` | run table, run records, layout pictures; `runs/fast/` those of the fast part, `runs/lanes3/` those of the derivative, `runs/lp/` those of the low-power part |
-| `release/` | checksums of the layouts of releases 1.0 to 1.5, and the committed views of 1.0 and 1.1 |
-| `views/` | hand-off views of release 1.2, the standard part, in `views/fast/` of release 1.3, the fast part, in `views/lanes3/` of release 1.4, the three-lane derivative, and in `views/lp/` of release 1.5, the low-power part |
+| `runs/` | run table, run records, layout pictures; `runs/std/` those of the standard part, `runs/fast/` of the fast part, `runs/lanes3/` of the derivative, `runs/lp/` of the low-power part |
+| `release/` | checksums of the layouts of releases 1.0 to 1.6, the committed views of 1.0 and 1.1, and r10's frozen start (`release/1.2/r10_start.def`) |
+| `views/` | hand-off views of the standard part (r27), in `views/fast/` of the fast part (r28), in `views/lanes3/` of the three-lane derivative (r29) and in `views/lp/` of the low-power part (r30) |
