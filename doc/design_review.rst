@@ -463,8 +463,11 @@ interface and by reading the crossing constraints after release 1.5. Bench runs 
        to 0, so that no run from reset reaches 5 to 7. A queue of eight places
        would take the x out of the reference, but it changes frozen RTL and
        was not made.
-     - CI step ``make equivalence-lanes3`` (proved in about 10 s); the same
-       job finds a swapped gate input on the walker's SRAM address. The
+     - ``make equivalence-lanes3`` (proved in about 10 s until release 1.6;
+       undecided since the core-reset synchronizer lost its reset, and out of
+       CI, so sign-off's ``rtl`` and ``equiv`` stand alone for the
+       derivative); the same job found a swapped gate input on the walker's
+       SRAM address. The
        bound itself is checked in CI by the walker's queue bench
        (``make walker-lanes3-bench``): both pointers below five and the count
        at most five in every cycle, with the queue full 49 times in 12,937
