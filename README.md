@@ -695,7 +695,9 @@ case; its equivalence proof is left out (see the open items of release 1.6). The
 table and its bad case, the bad cases of the SRAM arrival and hold-buffer
 scripts, its equivalence with the gates' hints, its bench with coverage and
 mutants, and the bad cases of the power report and of the load rates.
-`.ci/run` calls it. Its runs are recorded in `runs/release_1.6.rst`.
+`.ci/run` calls it. It passed at commit 4252952 in a fresh clone with an
+empty `HOME`, 36 steps in 622 s (`runs/release_1.6.rst`); later commits hold
+documents only.
 
 `make signoff` rebuilds every result from a clean checkout: the standard part
 from its synthesis to its views (`make std-pass`, layout r27, views in
