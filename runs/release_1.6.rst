@@ -49,6 +49,6 @@ RTL, constraint or layout change; the working build's ``make function`` on it
 passed (bench, coverage 99.75% and 99.71%, mutants 30 of 30 and 20 of 20).
 Later commits hold records and documents, and take the derivative's own
 equivalence proof out of CI (it ends undecided since the mend,
-``tools/eqcheck_lanes3.rst``). CI (``.ci/run``) passed at commit ab96ab0's
-successor 4252952 in a fresh clone with an empty ``HOME``: 36 steps in 622 s.
+``tools/eqcheck_lanes3.rst``). CI (``.ci/run``) passed at commit
+4252952 in a fresh clone with an empty ``HOME``: 36 steps in 622 s.
 At ab96ab0 it had failed one step of 37, that proof, undecided after 520 s.
