@@ -47,6 +47,13 @@ After the build
 Commit 90ac919 extended the bench's ``mbist`` sweep to pipe B's BIFT, with no
 RTL, constraint or layout change; the working build's ``make function`` on it
 passed (bench, coverage 99.75% and 99.71%, mutants 30 of 30 and 20 of 20).
+With that bench and the same layouts, the working build's ``signoff run
+signoff/smilax_bie_std.toml --release`` at commit ab96ab0 ended in SIGNOFF
+PASS, 31 checks, ``record`` 17 of 17, and ``signoff run
+signoff/smilax_bie_lanes3.toml --release`` at commit 8093582 in SIGNOFF PASS,
+30 checks, ``record`` 18 of 18, nothing open in either.
+The fast and low-power parts' ``--release`` runs were not made.
+
 Later commits hold records and documents, and take the derivative's own
 equivalence proof out of CI (it ends undecided since the mend,
 ``tools/eqcheck_lanes3.rst``). CI (``.ci/run``) passed at commit
