@@ -95,9 +95,10 @@ the standard part's bench, 99.75% of lines, 99.71% of branches and 30 of 30
 and 20 of 20 mutants, and the `--seed 2` draw caught the pipe-B grant mutant.
 At commit ab96ab0, with that bench, `signoff run signoff/smilax_bie_std.toml
 --release` in the working build ended in SIGNOFF PASS with nothing open, 31
-checks, `record` 17 of 17, and so did the derivative's, 30 checks, `record` 18
-of 18, its working-build run of r29 at commit 8093582 (`runs/release_1.6.rst`).
-The fast and low-power parts' `--release` runs were not made.
+checks, `record` 17 of 17; at commit 8093582 so did the derivative's (30
+checks, `record` 18 of 18, its working-build run of r29), the fast part's (31
+checks, 17 of 17) and the low-power part's (31 checks, 17 of 17, with the
+power goal) (`runs/release_1.6.rst`).
 
 Closed:
 
